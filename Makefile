@@ -51,6 +51,9 @@ build/lib/unpacked:
 	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib build/lib/
 	touch $@
 
+# Each stage's stamp holds the content of its inputs, and the stage runs again only when that changes. A stamp
+# depends on the stage before it, so that it reads that stage's new output rather than the old one.
+
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
 
@@ -65,7 +68,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp build/lib/unpacked
 # Floorplan, macros, taps, pins and scan flops
 floorplan: $(BUILD_DIR)/floorplan.odb
 
-$(BUILD_DIR)/floorplan.stamp: FORCE
+$(BUILD_DIR)/floorplan.stamp: FORCE $(SYNTH_DIR)/synth.v $(BLOCK_VIEWS)
 	@flow/stamp.sh $@ $(SYNTH_DIR)/synth.v $(COMMON_TCL) $(BLOCK_VIEWS) flow/floorplan.tcl flow/pins.tcl \
 		flow/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl
 
@@ -76,7 +79,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp $(SYNTH_DIR)/synth.v $(
 # Power grid
 pdn: $(BUILD_DIR)/pdn.odb
 
-$(BUILD_DIR)/pdn.stamp: FORCE
+$(BUILD_DIR)/pdn.stamp: FORCE $(BUILD_DIR)/floorplan.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/floorplan.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/pdn.tcl flow/$(LEVEL)/pdn.tcl
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/floorplan.odb
@@ -85,7 +88,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/floorplan.odb
 # Global placement and scan chains
 global: $(BUILD_DIR)/global.odb
 
-$(BUILD_DIR)/global.stamp: FORCE
+$(BUILD_DIR)/global.stamp: FORCE $(BUILD_DIR)/pdn.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/pdn.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/global.tcl flow/scan_stitch.tcl
 
 $(BUILD_DIR)/global.odb: $(BUILD_DIR)/global.stamp $(BUILD_DIR)/pdn.odb
@@ -94,7 +97,7 @@ $(BUILD_DIR)/global.odb: $(BUILD_DIR)/global.stamp $(BUILD_DIR)/pdn.odb
 # Repair and detailed placement
 place: $(BUILD_DIR)/placed.odb
 
-$(BUILD_DIR)/place.stamp: FORCE
+$(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/global.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/global.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/place.tcl
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/global.odb
@@ -103,7 +106,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/global.odb
 # Clock tree and repair at both corners
 cts: $(BUILD_DIR)/cts.odb
 
-$(BUILD_DIR)/cts.stamp: FORCE
+$(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/placed.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/placed.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(CTS_SCRIPT) flow/$(LEVEL)/cts.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/placed.odb
@@ -112,7 +115,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/placed.odb
 # Global route and repair
 groute: $(BUILD_DIR)/groute.odb
 
-$(BUILD_DIR)/groute.stamp: FORCE
+$(BUILD_DIR)/groute.stamp: FORCE $(BUILD_DIR)/cts.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/cts.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/global_route.tcl \
 		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl
 
@@ -122,40 +125,28 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp $(BUILD_DIR)/cts.odb
 # Fill and detailed route
 route: $(BUILD_DIR)/route.odb
 
-$(BUILD_DIR)/route.stamp: FORCE
+$(BUILD_DIR)/route.stamp: FORCE $(BUILD_DIR)/groute.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/groute.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/detail_route.tcl \
 		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/groute.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/detail_route.log
 
-# Timing ECO on the routed database
+# Timing, slew and hold ECO on the routed database, then flavour swaps on its own extraction
 eco: $(BUILD_DIR)/eco.odb
 
-$(BUILD_DIR)/eco.stamp: FORCE
-	@flow/stamp.sh $@ $(BUILD_DIR)/route.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/eco.tcl \
-		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl
+$(BUILD_DIR)/eco.stamp: FORCE $(BUILD_DIR)/route.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/route.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/eco.tcl flow/eco_swap.tcl \
+		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
-
-# Second ECO on a finished slice, into a folder of its own
-# It repairs slew with a margin, feeds far tree buffers from the level above, buffers hold, routes the slice
-# again and swaps cell flavours for the last hold misses. The source slice stays as it is, since the top
-# reads its views.
-ECO_SOURCE ?= $(BUILD_DIR)/final.odb
-ECO_DIR ?= $(BUILD_DIR)_eco3
-eco-slew:
-	mkdir -p $(ECO_DIR)
-	cp $(BUILD_DIR)/scan_chains.txt $(ECO_DIR)/
-	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(ECO_DIR) ECO_SOURCE=$(ECO_SOURCE) $(OPENROAD) flow/eco_slew.tcl 2>&1 \
-		| tee $(ECO_DIR)/eco_slew.log
-	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(ECO_DIR) $(OPENROAD) $(FINISH_SCRIPT) 2>&1 | tee $(ECO_DIR)/finish.log
+	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD_DIR)/eco_swap.log
 
 # Final database, DEF, netlist, SPEF and GDS
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/finish.stamp: FORCE
+$(BUILD_DIR)/finish.stamp: FORCE $(BUILD_DIR)/eco.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/eco.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(FINISH_SCRIPT) flow/stream.py \
 		flow/$(LEVEL)/route.tcl
 
@@ -168,8 +159,13 @@ check-clock-tree: $(BUILD_DIR)/final.gds
 	tests/signoff/clock_tree.sh $(BUILD_DIR)/final.odb $(CLOCK_TREE_LIMITS) 2>&1 | tee $(BUILD_DIR)/clock_tree.log
 
 # Scan shift through every chain of the final netlist
+# The top's core_clk chains run on through the slices, so the top also reads the slice's netlist and chains.
+ifeq ($(LEVEL),vdec_top)
+SCAN_SHIFT_SLICE := $(SLICE_DIR)/final.v $(SLICE_DIR)/scan_chains.txt
+endif
 check-scan-shift: $(BUILD_DIR)/final.gds
-	tests/signoff/scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+	tests/signoff/scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift \
+		$(SCAN_SHIFT_SLICE) 2>&1 | tee $(BUILD_DIR)/scan_shift.log
 
 # Threshold mix of a final level, at most 35% SLVT cells; the slice's utilization limit is 55%
 # The top has no utilization target of its own, so its limit is the whole core.
@@ -193,7 +189,7 @@ ABSTRACT_SOURCE ?= $(if $(wildcard $(BUILD_DIR)/final.odb),final,placed)
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(BUILD_DIR)/final.spef)
 abstract: $(BUILD_DIR)/abstract/vdec_slice.lef
 
-$(BUILD_DIR)/abstract.stamp: FORCE
+$(BUILD_DIR)/abstract.stamp: FORCE $(ABSTRACT_INPUTS)
 	@flow/stamp.sh $@ $(ABSTRACT_INPUTS) $(COMMON_TCL) flow/abstract.tcl
 
 $(BUILD_DIR)/abstract/vdec_slice.lef: $(BUILD_DIR)/abstract.stamp $(ABSTRACT_INPUTS)
@@ -243,6 +239,7 @@ SIGNOFF_STEPS = \
 	"signoff run signoff/vdec_slice.toml -D rev=$(REV)" \
 	"$(MAKE) LEVEL=vdec_top REV=$(REV) finish" \
 	"$(MAKE) LEVEL=vdec_top REV=$(REV) STAGE=placed check-flow" \
+	"$(MAKE) LEVEL=vdec_top REV=$(REV) check-scan-shift" \
 	"$(MAKE) LEVEL=vdec_top REV=$(REV) check-cell-mix" \
 	"$(MAKE) REV=$(REV) check-flat-timing" \
 	"$(MAKE) xcheck" \

@@ -1,9 +1,10 @@
-# Timing ECO on the routed database
+# Timing, slew and hold ECO on the routed database
 
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/cts.tcl
 source flow/$level/route.tcl
+source flow/$level/eco.tcl
 read_physical_views
 load_corners $out_dir/route.odb
 set ::clock_tree_built 1
@@ -21,7 +22,7 @@ report_corners eco_start
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 
-# Find inputs that meet logic directly and pins over their slew limit
+# Find inputs that meet logic directly
 set block [ord::get_db_block]
 set unbuffered {}
 foreach port [$block getBTerms] {
@@ -36,15 +37,41 @@ foreach port [$block getBTerms] {
         }
     }
 }
-set slew_pins [sta::max_slew_violation_count]
 
-if {$setup >= 0 && $hold >= $hold_margin && ![llength $unbuffered] && !$slew_pins} {
+# Find tree buffers whose input slew is over the ECO's clock limit at SS
+# The limit is set at SS, where slews read about 9% above the typical corner that the clock check uses.
+set far_buffers {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    if {$slew > $eco_clock_slew} {
+        lappend far_buffers [$inst getName]
+        puts [format "eco: tree buffer %s input slew %.1f ps at SS" [$inst getName] $slew]
+    }
+}
+set slew_pins [sta::max_slew_violation_count]
+puts "eco: $slew_pins pins over their slew limit, [llength $unbuffered] inputs unbuffered,\
+    [llength $far_buffers] tree buffers over $eco_clock_slew ps"
+
+if {$setup >= 0 && $hold >= $eco_hold_margin && ![llength $unbuffered] && !$slew_pins && ![llength $far_buffers]} {
     puts [format "eco: setup %.1f ps and hold %.1f ps need no change" $setup $hold]
-    write_db $out_dir/eco.odb
-    puts "eco: wrote $out_dir/eco.odb"
+    file copy -force $out_dir/route.odb $out_dir/eco_routed.odb
+    file copy -force $out_dir/route.spef $out_dir/eco_routed.spef
+    close [open $out_dir/eco_split.txt w]
+    puts "eco: copied the routed database to $out_dir/eco_routed.odb"
     exit
 }
 
+array set masters {}
+foreach inst [$block getInsts] {
+    set masters([$inst getName]) [[$inst getMaster] getName]
+}
 remove_fillers
 
 # Buffer every input that meets logic directly
@@ -56,39 +83,83 @@ foreach port $unbuffered {
     set label [regsub -all {\W+} [$port getName] _]
     insert_buffer -buffer_cell $port_buffer -load_pins $loads -buffer_name eco_port_$label -net_name eco_port_net_$label
 }
-puts "eco: [llength $unbuffered] inputs buffered"
 
-# Repair slew
-repair_design
-puts "eco: $slew_pins pins over their slew limit before repair"
+# Repair slew with a margin
+# The margin covers the change of the wires when the block is routed again.
+repair_design -slew_margin $eco_slew_margin
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
 
-# Repair hold on the extracted parasitics
-# Each endpoint under the margin gets a buffer in front of it, a round at a time. The resizer's own hold
-# repair legalized the whole slice after every buffer on this routed database and had placed 9 in 10
-# minutes. Setup is read again after routing, since reading it between insertions took minutes a pin.
+# Feed each far tree buffer from a new buffer at the level above
+# A buffer on the long branch alone would add its delay to registers that are already among the latest,
+# so the new buffer is fed from the level above and placed halfway.
+set split_buffers {}
+foreach name $far_buffers {
+    set far [$block findInst $name]
+    set input [$far findITerm A]
+    set branch [$input getNet]
+    set upper [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+    if {[$upper getFirstOutput] eq "NULL"} {
+        puts "eco: $name hangs on the clock port and is left as it is"
+        continue
+    }
+    set source [[$upper getFirstOutput] getInst]
+    lassign [$far getLocation] far_x far_y
+    lassign [$source getLocation] source_x source_y
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] eco_split_$name]
+    $split setLocation [expr {($far_x + $source_x) / 2}] [expr {($far_y + $source_y) / 2}]
+    $split setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block eco_split_net_$name]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $upper
+    [$split findITerm Y] connect $split_net
+    $input disconnect
+    $input connect $split_net
+    lappend split_buffers $name
+    puts "eco: $name fed from [$source getName] through eco_split_$name"
+}
+set handle [open $out_dir/eco_split.txt w]
+puts $handle [join $split_buffers \n]
+close $handle
+
+# Buffer every endpoint under the hold margin
+# Each endpoint gets a buffer in front of it, a round at a time. The resizer's own hold repair legalized
+# the whole block after every buffer on a routed database and had placed 9 in 10 minutes.
 set inserted 0
 for {set round 1} {$round <= 8} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max $hold_margin]
+        -slack_max $eco_hold_margin]
     if {![llength $ends]} {
         break
     }
-    puts [format "eco: round %d, %d endpoints under %.1f ps, worst %.1f ps" $round [llength $ends] $hold_margin \
+    puts [format "eco: round %d, %d endpoints under %.1f ps, worst %.1f ps" $round [llength $ends] $eco_hold_margin \
         [get_property [lindex $ends 0] slack]]
-    set pins [lmap end $ends {get_property $end endpoint}]
-    foreach pin $pins {
+    foreach pin [lmap end $ends {get_property $end endpoint}] {
         incr inserted
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
             -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
     }
 }
 puts "eco: $inserted hold buffers inserted"
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists masters($name)] && $masters($name) eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Rip up every signal and clock wire
 # Routing only the changed nets again, after an incremental global route, left the detailed router with
-# 223,642 markers after its first pass. The slice is therefore routed afresh.
+# 223,642 markers after its first pass on the slice. The block is therefore routed afresh.
 set ripped 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -123,8 +194,9 @@ if {$antenna_violations} {
 }
 
 # Write the database before extraction, which drops the router's patches
-write_db $out_dir/eco.odb
-puts "eco: wrote $out_dir/eco.odb"
+write_db $out_dir/eco_routed.odb
+puts "eco: wrote $out_dir/eco_routed.odb"
 
-extract_corners $out_dir/eco.spef
+extract_corners $out_dir/eco_routed.spef
 report_corners eco
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit"

@@ -1,0 +1,11 @@
+# Slice ECO settings
+
+# Slew is repaired 20% under the limit, since the slice is routed again afterwards and its wires change.
+set eco_slew_margin 20
+
+# A tree buffer whose input reads over 62 ps at SS (about 57 ps at the typical corner, against the clock
+# check's 60) is fed from the level above.
+set eco_clock_slew 62.0
+
+# Hold is buffered up to the margin that the slice keeps for flat timing at the top.
+set eco_hold_margin $hold_margin

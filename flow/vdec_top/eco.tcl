@@ -1,0 +1,9 @@
+# Top ECO settings
+
+# Slew is repaired 20% under the limit, since the top is routed again afterwards and its wires change.
+set eco_slew_margin 20
+set eco_clock_slew 62.0
+
+# The top keeps a wider hold margin through global route, so that detailed routing leaves hold met and the
+# ECO, which routes the whole top again, is needed only where it does not.
+set eco_hold_margin 2
