@@ -38,4 +38,10 @@ top-base-flat-2     flat timing    -120.2    --        -18.8 --       --  --    
 slice-base-eco-3    slew ECO       +40.4     0         +2.3  0        0   5,987      flavour swaps
 slice-b-place-1     placed         +135.3    0         --    --       --  5,763      revision B
 top-base-groute-7   global route   +64.6     0         --    10,824   --  --         column-paired OR
+top-base-groute-8   global route   --        --        --    --       --  --         2-cut drops, GRT-0229
+top-base-groute-9   global route   --        --        --    --       --  --         4-cut drops, GRT-0229
+top-base-groute-10  global route   +64.6     0         --    5,462    --  --         3-cut drops
+top-base-groute-11  global route   --        --        --    --       --  --         -ongrid, GRT-0229
+top-base-groute-12  global route   +85.4     0         --    109      --  --         35 um strip
+top-base-groute-13  global route   +61.9     0         --    34       --  --         45 um strip
 =================== ============== ========= ========= ===== ======== === ========== ==================

@@ -112,3 +112,53 @@ The overflow fell by 58% and the wire length by 10%. What is left lies mostly on
 pairs and their via stacks onto the slices' M5 straps take 37% of the tracks over a slice. The top's bench,
 coverage and mutant checks pass on the changed RTL (``signoff --only design,bench`` and
 ``--only mutants,coverage``). No clock tree, detailed route or timing after routing was run on it.
+
+Supply drops and strip height
+-----------------------------
+
+The column-paired netlist of ``top-base-groute-7`` was routed again with the supply drops changed, on its own
+placement (runs ``top-base-groute-8`` to ``-11``), and then floorplanned and placed again with a taller strip
+(``-12`` and ``-13``). All use the layer adjustments of ``top-base-groute-5``, the old slice views and no clock
+tree, so they compare floorplans only.
+
+The drops from the M8 straps to the slices' and strip's M5 straps were full stacks as wide as the M8 strap
+(1.6 um), so their M6 pads closed every M6 track under a strap pair to horizontal wires. With
+``add_pdn_connect -max_rows 3`` each drop is three cuts tall, and M6's routing resource rose from 1,572,241 to
+1,636,509. Runs with 2 and 4 rows, and with 3 rows and ``-ongrid {M6 M7}``, stopped in the router's extra
+iterations with an error inside FastRoute:
+
+::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (335, 3) usage=65535 limit=3400
+
+The run with 3 rows finished:
+
+::
+
+    M2              908695        274362           30.19%             5 /  0 / 1343
+    M4              840615        268020           31.88%             5 /  0 / 1764
+    M6             1636509        293664           17.94%             4 /  0 / 2339
+
+Of its 5,462 overflows, 4,008 lay in the 25 um strip, spread from x = 80 to 440 um at every height, and 1,665
+over the near row. The strip holds 4,400 um2 of the top's own cells, which is 33% of its area, but every
+bus from the centre to the slices' pins and the merge's column and half rows cross it horizontally, on M2,
+M4 and M6 only. The strip was then made taller, with the slices, channels and north edge moved up by the
+same amount and every south pin in place:
+
+=================== ============== ============== ============== ==============
+Figure              groute-7       groute-10      groute-12      groute-13
+=================== ============== ============== ============== ==============
+Strip height        25 um          25 um          35 um          45 um
+M8 drops            full stacks    3 cuts         3 cuts         3 cuts
+Die height (um)     254.38         254.38         264.38         274.38
+Placed WNS at SS    +64.6 ps       +64.6 ps       +85.4 ps       +61.9 ps
+Overflow M2         1,588          1,343          2              0
+Overflow M4         2,373          1,764          12             6
+Overflow M6         6,812          2,339          95             28
+Total overflow      10,824         5,462          109            34
+Wire length (um)    984,780        975,295        941,009        924,031
+=================== ============== ============== ============== ==============
+
+The flow now uses a 40 um strip (die 545.44 x 269.38 um, 2.02:1) and drops of three cuts. The error in
+FastRoute was not traced; the flow's global route runs without extra iterations once overflow is gone, and
+its log is read for it.

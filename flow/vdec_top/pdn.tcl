@@ -13,11 +13,11 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The stacks from M5 to M8 get a wider cut pitch too, since the deck wants 45 nm between V6 and between V7
 # cuts where pdngen leaves 34.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $m8_drop_rows
 # The deck's via spacing on V8 needs a wider cut pitch than pdngen's default.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells vdec_slice \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $m8_drop_rows

@@ -1,13 +1,15 @@
 # Top settings, base revision
 
 # Outline
-# Two rows of four slices over a 25 um strip, with 10 um channels and 5 um at the west, east and north.
+# Two rows of four slices over a 40 um strip, with 10 um channels and 5 um at the west, east and north.
+# A 25 um strip overflowed 5,462 times in global route, almost all on its horizontal layers, and 35 um left
+# 109 overflows.
 # The die follows from the slice's own die, so both are set here in um.
 set slice_width 126.36
 set slice_height 107.19
 set edge_margin 5.0
 set channel 10.0
-set strip_height 25.0
+set strip_height 40.0
 # The core starts two rows above the die edge, where the first rail is whole, and ends on the first row
 # boundary above the far row, so that the north margin holds pins and no rows.
 # It also starts one site in from the west edge. pdngen makes a supply pin of every grid shape that meets the
@@ -37,6 +39,9 @@ set mesh_width 1.6
 set m8_pitch 10.8
 set m8_offset 2.0
 set m9_pitch 21.6
+# The drops from M8 to the M5 straps are three cuts tall. Full-width stacks blocked 37% of the M6 tracks
+# over a slice, where M6 is the only horizontal routing layer.
+set m8_drop_rows 3
 set strap_width 0.12
 set strap_pitch 2.976
 set strap_offset 1.5
@@ -44,7 +49,7 @@ set strap_offset 1.5
 # Placement
 set place_density 0.55
 set routing_layers {M2 M7}
-set thread_count 4
+set thread_count 8
 
 # Scan chains: index, clock, input and output
 # The core_clk chains pass the top's own flops first and then enter slice 0.
