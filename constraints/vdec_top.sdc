@@ -114,11 +114,12 @@ if {$mode ne "shift"} {
     set_output_delay {*}$ring -max 5000 $ring_scan_out
     set_output_delay {*}$ring -min 0 $ring_scan_out
 
-    # test_mode is held constant in every sign-off mode. The flow times it from the clock edge so that its
-    # nets are buffered within the period.
+    # test_mode is held constant in every sign-off mode. The flow times it from the clock's source so that its
+    # nets are buffered within the period. Counted from the registers' mean arrival, its path of about 700 ps to the
+    # ring node's registers read 320 ps over the bound of the ring crossing.
     if {$mode eq "flow"} {
-        set_input_delay {*}$core -max 0 [get_ports test_mode]
-        set_input_delay {*}$core -min 0 [get_ports test_mode]
+        set_input_delay -clock core_clk -max 0 [get_ports test_mode]
+        set_input_delay -clock core_clk -min 0 [get_ports test_mode]
     }
 
     # The resets are asynchronous to their clocks and enter synchronizers. Bound the path to the first stage

@@ -334,7 +334,9 @@ project's own check holds the tree to 30 ps of skew, 250 ps of insertion at ever
 RAM's clock and the flops' mean, and 60 ps of slew on every tree pin at TT.
 
 At the top, ``core_clk`` enters on the north edge over the central column channel. A trunk runs down that
-channel to the middle channel and on to the strip, with one buffer beside each slice's clock pin. The strip's
+channel to the middle channel and on to the strip, with one buffer beside each slice's clock pin. Trunk,
+branch and bin wires are repeated at least every 45 um, since one buffer driving the 110 um trunk and both
+135 um branches gave 100 to 122 ps of input slew at TT against the limit of 60 ps. The strip's
 flops are grouped in bins 68 um wide, each with a root of its own, and every bin, clock gate and slice is
 padded to one latency, a slice counting with its own insertion delay from its Liberty view. ``ring_clk`` has
 its own small tree at the west end of the strip.
@@ -385,14 +387,18 @@ Top
 ~~~
 
 The top places the eight slices in two rows of four, all R0, with 10 um channels between columns and between
-the rows, a 25 um strip along the south edge for the top's own logic, and 5 um at the west, east and north
-edges. The outline is 5 + 4 x 126.36 + 3 x 10 + 5 = 545.44 um wide and 25 + 2 x 107.19 + 10 + 5 = 254.38 um
-tall, about 2.1:1 with the long edge south. The R register and bus root, fetch, descriptor queue, merge root
+the rows, a 40 um strip along the south edge for the top's own logic, and 5 um at the west, east and north
+edges. The outline is 5 + 4 x 126.36 + 3 x 10 + 5 = 545.44 um wide and 40 + 2 x 107.19 + 10 + 5 = 269.38 um
+tall, about 2.0:1 with the long edge south. The strip was first 25 um tall. Its cells fill only a third of
+it, but every bus between the centre and the slices crosses it on M2, M4 and M6, and global routing overflowed
+there 4,008 times (run ``top-base-groute-10``). At 35 um 109 overflows were left (``top-base-groute-12``). The R register and bus root, fetch, descriptor queue, merge root
 and attribute register sit at the strip's centre, and the ring node at its west end. The merge's OR tree follows the
 columns: a 2:1 stage at each column base joins the near and the far slice of that column, one stage joins the
 columns of each half, and the root stage sits at the centre. The stage outputs are kept in synthesis, so a cut
 beside the centre carries the bus and one merged row (512 wires) rather than the rows of four slices. The top routes on M1 to
-M7, and M8 and M9 carry a power mesh that drops to the slices' M5 straps and the strip's rails.
+M7, and M8 and M9 carry a power mesh that drops to the slices' M5 straps and the strip's rails. Each drop from
+M8 to an M5 strap is three cuts tall rather than the full 1.6 um of the M8 strap, since the full stacks closed
+the M6 tracks under every strap pair, and M6 is the only horizontal layer over a slice.
 
 ========= =====================================================================================
 Edge      Pins

@@ -84,15 +84,40 @@ proc add_buffer {name master_name x y input} {
     return $net
 }
 
+# Run a buffered wire from x0, y0 to x1, y1 in um, first along x and then along y
+# Buffers stand at most repeater_spacing apart, the last one at the end, which takes the name. One buffer
+# driving 110 um of trunk and two 135 um branches gave 100 to 122 ps of input slew at TT.
+proc add_path {name master x0 y0 x1 y1 input} {
+    global repeater_spacing
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {max(1, int(ceil($length / $repeater_spacing - 1e-6)))}]
+    set net $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set along [expr {$length * $i / $count}]
+        if {$along <= abs($dx)} {
+            set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set label [expr {$i == $count ? $name : "${name}_repeater$i"}]
+        set net [add_buffer $label $master $x $y $net]
+    }
+    return $net
+}
+
 # Build the trunk down the central column channel
 set north [add_buffer clk_trunk_root $trunk_buffer $trunk_x $root_y $clock_net]
-set middle [add_buffer clk_trunk_middle $trunk_buffer $trunk_x $middle_y $north]
-set strip [add_buffer clk_trunk_strip $trunk_buffer $trunk_x $strip_y $middle]
+set middle [add_path clk_trunk_middle $trunk_buffer $trunk_x $root_y $trunk_x $middle_y $north]
+set strip [add_path clk_trunk_strip $trunk_buffer $trunk_x $middle_y $trunk_x $strip_y $middle]
 set far_branches {}
 set near_branches {}
 foreach x $branch_x side {west east} {
-    lappend far_branches [add_buffer clk_far_$side $trunk_buffer $x $middle_y $middle]
-    lappend near_branches [add_buffer clk_near_$side $trunk_buffer $x $strip_y $strip]
+    lappend far_branches [add_path clk_far_$side $trunk_buffer $trunk_x $middle_y $x $middle_y $middle]
+    lappend near_branches [add_path clk_near_$side $trunk_buffer $trunk_x $strip_y $x $strip_y $strip]
 }
 
 # Drive each slice pin from its own buffer on the nearer branch
@@ -105,9 +130,11 @@ foreach iterm $slice_pins {
     set y [expr {[$box yMin] / double($micron)}]
     set far [expr {$y > $middle_y}]
     set branches [expr {$far ? $far_branches : $near_branches}]
-    set branch [lindex $branches [expr {$x > $centre}]]
+    set side [expr {$x > $centre}]
+    set branch [lindex $branches $side]
     set label [regsub -all {\W+} [[$iterm getInst] getName] _]
-    set net [add_buffer clk_$label $slice_buffer $x [expr {$far ? $far_pin_y : $near_pin_y}] $branch]
+    set net [add_path clk_$label $slice_buffer [lindex $branch_x $side] [expr {$far ? $middle_y : $strip_y}] \
+        $x [expr {$far ? $far_pin_y : $near_pin_y}] $branch]
     $iterm connect $net
     lappend slice_drivers [odb::dbBlock_findInst $block clk_$label]
 }
@@ -115,9 +142,10 @@ foreach iterm $slice_pins {
 # Root the register trees on the trunk
 # The free flops are split into bins along the strip, each with a root over its centroid, because one tree
 # across the 545 um strip spread its flops over 140 ps. A bin of flops in the channels above the strip hangs
-# on the middle channel's taps. The gates share one root, since each gate is padded on its own.
+# on the middle channel's taps.
 set lower_taps [list [lindex $branch_x 0] [lindex $near_branches 0] $trunk_x $strip [lindex $branch_x 1] [lindex $near_branches 1]]
 set upper_taps [list [lindex $branch_x 0] [lindex $far_branches 0] $trunk_x $middle [lindex $branch_x 1] [lindex $far_branches 1]]
+set tap_y [dict create 0 $strip_y 1 $middle_y]
 set bins {}
 foreach iterm $flop_pins {
     lassign [[$iterm getInst] getLocation] x y
@@ -135,7 +163,8 @@ dict for {key pins} $bins {
     }
     set x [expr {$sum_x / [llength $pins] / $micron}]
     set y [expr {$sum_y / [llength $pins] / $micron}]
-    set taps [expr {[string match *_1 $key] ? $upper_taps : $lower_taps}]
+    set upper [string match *_1 $key]
+    set taps [expr {$upper ? $upper_taps : $lower_taps}]
     set tap ""
     foreach {tap_x tap_net} $taps {
         if {$tap eq "" || abs($tap_x - $x) < abs($nearest_x - $x)} {
@@ -143,20 +172,33 @@ dict for {key pins} $bins {
             set nearest_x $tap_x
         }
     }
-    set net [add_buffer clk_strip_bin$key $trunk_buffer $x $y $tap]
+    set net [add_path clk_strip_bin$key $trunk_buffer $nearest_x [dict get $tap_y $upper] $x $y $tap]
     foreach iterm $pins {
         $iterm connect $net
     }
     lappend bin_roots [list $key [odb::dbBlock_findInst $block clk_strip_bin$key] $pins]
 }
 puts "top_clock: [llength $flop_pins] free flops in [llength $bin_roots] bins"
-set gate_root [add_buffer clk_strip_gates $trunk_buffer $trunk_x [expr {$strip_y - 6.0}] $strip]
+
+# Feed each clock gate from the nearest strip tap
+# One root for all gates left up to 88 ps of slew at TT on the pads ahead of the gates.
 foreach iterm $gate_pins {
-    $iterm connect $gate_root
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {double($x) / $micron}]
+    set y [expr {double($y) / $micron}]
+    set tap ""
+    foreach {tap_x tap_net} $lower_taps {
+        if {$tap eq "" || abs($tap_x - $x) < abs($nearest_x - $x)} {
+            set tap $tap_net
+            set nearest_x $tap_x
+        }
+    }
+    set label [regsub -all {\W+} [[$iterm getInst] getName] _]
+    $iterm connect [add_path clk_gate_$label $trunk_buffer $nearest_x $strip_y $x $y $tap]
 }
 
 # Build the register trees, the ring_clk tree among them
-set tree_nets [list [$gate_root getName] ring_clk]
+set tree_nets [list ring_clk]
 foreach bin $bin_roots {
     lappend tree_nets [[[[lindex $bin 1] findITerm Y] getNet] getName]
 }
@@ -265,7 +307,7 @@ for {set step 0} {$step <= $balance_steps} {incr step} {
         [tcl::mathfunc::min {*}$latencies]]
     set padded {}
     foreach group $groups latency $latencies {
-        set count [expr {$step == 0 ? round(($latest - $latency) / $step_delay) : $latest - $latency > 0.7 * $step_delay}]
+        set count [expr {$step == 0 ? round(($latest - $latency) / $step_delay) : $latest - $latency > $balance_tolerance * $step_delay}]
         for {set i 0} {$i < $count} {incr i} {
             lappend padded [pad_pin [lindex $group 1]]
         }

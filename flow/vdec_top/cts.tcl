@@ -12,12 +12,14 @@ set clock_rc_layer M6
 # Trunk taps in um: the root below the core_clk pin, the crossing of the middle channels, the strip, and
 # the column channels beside the middle one, where the branches to the slice pins start
 set trunk_x 271.5
-set root_y 246.0
-set middle_y 136.5
-set strip_y 21.0
+set far_row_y [expr {$strip_height + $slice_height + $channel}]
+set root_y [expr {$far_row_y + $slice_height + $edge_margin - 8.0}]
+set middle_y [expr {$far_row_y - $channel / 2.0}]
+set strip_y [expr {$strip_height - 4.0}]
 set branch_x {136.4 409.1}
-set far_pin_y 139.0
-set near_pin_y 22.0
+set far_pin_y [expr {$far_row_y - 3.0}]
+set near_pin_y [expr {$strip_height - 3.0}]
+set repeater_spacing 45.0
 
 # Register trees in the strip
 set clock_buffer BUFx12f_ASAP7_75t_L
@@ -27,13 +29,16 @@ set cluster_diameter 40
 set bin_width 68.0
 
 # Balance
-# Every group of sinks is padded with delay buffers until it lies within 0.7 of a pad of the latest.
+# Every group of sinks is padded with delay buffers until it lies within one pad of the latest. With 0.7 of a
+# pad, the repeated trunk kept pushing the latest group later in every round.
 # A slice pin counts with the slice's own insertion delay, which is read from its slow Liberty view.
 set balance_steps 6
+set balance_tolerance 1.0
 
 # Repair after the tree
+# Detailed routing moved the slice's hold by up to 16 ps, so the top repairs hold with that much margin.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 
 # ECO buffers
 set hold_buffer BUFx2_ASAP7_75t_L
