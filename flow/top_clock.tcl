@@ -11,13 +11,14 @@ set_routing_layers -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_rc_layer
 set_cell_exclusions
 
-# Buffer the scan enable
-# Case analysis holds scan_en in every mode, so placement repair left its loads on the port's driver.
+# Buffer the scan enable and test_mode
+# Case analysis holds both in every mode, so placement repair left their loads on the ports' drivers.
 # The hold is lifted for this repair alone.
-unset_case_analysis [get_ports scan_en]
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $held
 
 # Read the slice's insertion delay
 # The slow view gives the earliest and latest clock paths from core_clk to the slice's flops, and the
@@ -141,16 +142,24 @@ foreach iterm $slice_pins {
 
 # Root the register trees on the trunk
 # The free flops are split into bins along the strip, each with a root over its centroid, because one tree
-# across the 545 um strip spread its flops over 140 ps. A bin of flops in the channels above the strip hangs
-# on the middle channel's taps.
-set lower_taps [list [lindex $branch_x 0] [lindex $near_branches 0] $trunk_x $strip [lindex $branch_x 1] [lindex $near_branches 1]]
-set upper_taps [list [lindex $branch_x 0] [lindex $far_branches 0] $trunk_x $middle [lindex $branch_x 1] [lindex $far_branches 1]]
-set tap_y [dict create 0 $strip_y 1 $middle_y]
+# across the 545 um strip spread its flops over 140 ps. Flops in the channels above the strip form a second
+# tier of bins on the middle channel's taps, and flops nearer the trunk's root than the middle channel a
+# third on the root. With two tiers, a status flop 110 um above its bin's root was fed apart from the bin,
+# 590 ps ahead of it.
+set taps [dict create \
+    0 [list [lindex $branch_x 0] [lindex $near_branches 0] $trunk_x $strip [lindex $branch_x 1] [lindex $near_branches 1]] \
+    1 [list [lindex $branch_x 0] [lindex $far_branches 0] $trunk_x $middle [lindex $branch_x 1] [lindex $far_branches 1]] \
+    2 [list $trunk_x $north]]
+set lower_taps [dict get $taps 0]
+set tap_y [dict create 0 $strip_y 1 $middle_y 2 $root_y]
 set bins {}
 foreach iterm $flop_pins {
     lassign [[$iterm getInst] getLocation] x y
-    set upper [expr {$y > $middle_y * $micron / 2}]
-    dict lappend bins [format "%d_%d" [expr {int($x / ($bin_width * $micron))}] $upper] $iterm
+    set tier [expr {$y > $middle_y * $micron / 2}]
+    if {$y > ($middle_y + $root_y) / 2 * $micron} {
+        set tier 2
+    }
+    dict lappend bins [format "%d_%d" [expr {int($x / ($bin_width * $micron))}] $tier] $iterm
 }
 set bin_roots {}
 dict for {key pins} $bins {
@@ -163,16 +172,15 @@ dict for {key pins} $bins {
     }
     set x [expr {$sum_x / [llength $pins] / $micron}]
     set y [expr {$sum_y / [llength $pins] / $micron}]
-    set upper [string match *_1 $key]
-    set taps [expr {$upper ? $upper_taps : $lower_taps}]
+    set tier [lindex [split $key _] 1]
     set tap ""
-    foreach {tap_x tap_net} $taps {
+    foreach {tap_x tap_net} [dict get $taps $tier] {
         if {$tap eq "" || abs($tap_x - $x) < abs($nearest_x - $x)} {
             set tap $tap_net
             set nearest_x $tap_x
         }
     }
-    set net [add_path clk_strip_bin$key $trunk_buffer $nearest_x [dict get $tap_y $upper] $x $y $tap]
+    set net [add_path clk_strip_bin$key $trunk_buffer $nearest_x [dict get $tap_y $tier] $x $y $tap]
     foreach iterm $pins {
         $iterm connect $net
     }
@@ -293,8 +301,9 @@ foreach iterm $slice_pins driver $slice_drivers {
 puts "top_clock: [llength $groups] groups, [tcl::mathop::+ {*}[lmap group $groups {llength [lindex $group 2]}]] sinks"
 
 # Pad every group up to the latest
-# The first round pads each group by the number of steps that it lacks. Later rounds add one step where a
-# group still lacks most of one, so that no group is pushed past the latest.
+# Each round pads a group by the number of pads that it lacks, the first round where it lacks over half a
+# pad and later rounds where it lacks over the tolerance. A chain of pads is faster per pad than the one
+# that is measured, so a group far behind can take several rounds.
 set step_delay 17.5
 for {set step 0} {$step <= $balance_steps} {incr step} {
     set latencies {}
@@ -307,7 +316,9 @@ for {set step 0} {$step <= $balance_steps} {incr step} {
         [tcl::mathfunc::min {*}$latencies]]
     set padded {}
     foreach group $groups latency $latencies {
-        set count [expr {$step == 0 ? round(($latest - $latency) / $step_delay) : $latest - $latency > $balance_tolerance * $step_delay}]
+        set lack [expr {$latest - $latency}]
+        set limit [expr {$step == 0 ? 0.5 : $balance_tolerance}]
+        set count [expr {$lack > $limit * $step_delay ? max(1, round($lack / $step_delay)) : 0}]
         for {set i 0} {$i < $count} {incr i} {
             lappend padded [pad_pin [lindex $group 1]]
         }

@@ -44,4 +44,12 @@ top-base-groute-10  global route   +64.6     0         --    5,462    --  --    
 top-base-groute-11  global route   --        --        --    --       --  --         -ongrid, GRT-0229
 top-base-groute-12  global route   +85.4     0         --    109      --  --         35 um strip
 top-base-groute-13  global route   +61.9     0         --    34       --  --         45 um strip
+top-base-cts-6      clock tree     --        --        --    --       --  --         balance, 0.7 pad
+top-base-cts-7      clock tree     --        --        --    --       --  --         test_mode, hold -471
+top-base-cts-8      clock tree     --        --        --    --       --  --         balance, one pad
+top-base-cts-9      clock tree     +3.3      0         +13.5 --       --  --         status flop clone
+top-base-cts-10     clock tree     +3.1      0         +13.5 --       --  --         3 tiers, 15 ps hold
+top-base-place-5    placed         +89.5     0         --    --       --  --         40 um strip
+top-base-cts-11     clock tree     +12.1     0         +8.3  --       --  113,423    10 ps hold margin
+top-base-groute-14  global route   +0.7      0         +0.8  0        --  113,447    estimated RC
 =================== ============== ========= ========= ===== ======== === ========== ==================

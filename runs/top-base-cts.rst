@@ -104,3 +104,53 @@ drives 380 um of wire to the strip and both far branches. A run that called
 buffers on 20 nets, among them the bins' unbuilt leaf nets, and left a group without a clock arrival, so
 that change was taken back. The trunk needs repeaters of its own, placed like its taps.
 
+
+Repeated trunk
+--------------
+
+The next runs build the tree on the 40 um strip, with the drops of three cuts, on the column-paired netlist.
+Runs ``top-base-cts-6`` to ``-10`` use the old slice views (``slice-base-eco-2``), and ``top-base-cts-11``
+the views of the slice that make rebuilt (``slice-base-make-1``).
+
+The trunk, the branches, the bin roots and the feeds of the slice pins are now wires with a buffer at least
+every 45 um (``add_path`` in ``flow/top_clock.tcl``). Read at TT from placement parasitics, the worst input
+slew of a tree buffer fell from 134 ps at SS and 122 ps at TT (``top-base-cts-4``) to 42.7 ps at TT
+(``top-base-cts-11``). The groups now stand at about 590 ps at SS, against 500 ps before, since a slice pin
+is now twelve buffers from the port.
+
+The balance loop needed three changes, one run each:
+
+=================== =========================================================== ==========================
+Run                 What happened                                               Change
+=================== =========================================================== ==========================
+``top-base-cts-6``  Groups within 17 ps after 6 rounds, but the loop padded     Tolerance of one pad
+                    every group that lacked 0.7 of a pad and the latest group
+                    moved later each round (585 to 610 ps).
+``top-base-cts-7``  ``test_mode`` timed from the clock's source in the flow:    ``test_mode`` held at 0
+                    hold 470 ps short at the reset fan-out; from the mean       in the flow, as in ``func``
+                    arrival, setup 320 ps short at the ring crossing.
+``top-base-cts-8``  One pad a round after the first: a bin 358 ps behind        Each round pads by what
+                    gained 19 ps a round and the loop gave up.                  a group lacks
+``top-base-cts-9``  Balanced, but ``status_error``, 110 um north of its bin's   A third tier of bins on
+                    root, was fed by a clone of that root ahead of the pads:    the trunk's root
+                    hold -392.8 ps before repair.
+``top-base-cts-10`` Tree hold -60.9 ps before repair; 6,155 hold buffers at     Hold margin 10 ps
+                    15 ps of margin.
+=================== =========================================================== ==========================
+
+::
+
+    top_clock: slice clock tree paths 148.8 and 198.4 ps, balanced at 173.6 ps
+    top_clock: balance round 0, latest group at 587.9 ps, earliest at 58.3 ps
+    top_clock: 224 pads of 19.2 ps
+    top_clock: balance round 1, latest group at 595.7 ps, earliest at 580.1 ps
+    tree: hold WNS -60.0 ps, TNS -34954.9 ps
+    [INFO RSZ-0032] Inserted 4871 hold buffers.
+    cts: setup WNS 12.1 ps, TNS 0.0 ps
+    cts: hold WNS 8.3 ps, TNS 0.0 ps
+
+Most hold repair is at the inputs: with the registers balanced at SS, the R input register is clocked about
+45 ps after the mean arrival at FF, so ``m_axi_rdata`` and ``desc_data`` miss hold by 45 ps without buffers.
+Global route of ``top-base-cts-11`` (``top-base-groute-14``) ended with no overflow on any layer, 908,406 um
+of wire, setup +0.7 ps and hold +0.8 ps after repair. Hold repair stopped short of its 10 ps margin on scan
+paths between the fetch unit's tracking entries.
