@@ -89,6 +89,41 @@ foreach port $unbuffered {
 repair_design -slew_margin $eco_slew_margin
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
 
+# Buffer each net that is still over its slew limit
+# repair_design judges slew on its own estimate of the wires, which left one NAND2 net of the slice at 339 ps
+# on the extracted parasitics against the limit of 320. A buffer beside the driver takes every load.
+set micron [$block getDbUnitsPerMicron]
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set slow_nets {}
+foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin]} {
+            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+}
+set buffered 0
+foreach net_name [dict keys $slow_nets] {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    incr buffered
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {double($x) / $micron}] \
+        [expr {double($y) / $micron}]] -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+    puts "eco: $net_name buffered, [llength $loads] loads"
+}
+puts "eco: $buffered nets buffered, [sta::max_slew_violation_count] pins over their slew limit"
+
 # Feed each far tree buffer from a new buffer at the level above
 # A buffer on the long branch alone would add its delay to registers that are already among the latest,
 # so the new buffer is fed from the level above and placed halfway.

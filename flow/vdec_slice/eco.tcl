@@ -2,6 +2,7 @@
 
 # Slew is repaired 20% under the limit, since the slice is routed again afterwards and its wires change.
 set eco_slew_margin 20
+set slew_buffer BUFx6f_ASAP7_75t_L
 
 # A tree buffer whose input reads over 62 ps at SS (about 57 ps at the typical corner, against the clock
 # check's 60) is fed from the level above.

@@ -2,6 +2,7 @@
 
 # Slew is repaired 20% under the limit, since the top is routed again afterwards and its wires change.
 set eco_slew_margin 20
+set slew_buffer BUFx6f_ASAP7_75t_L
 set eco_clock_slew 62.0
 
 # The top keeps a wider hold margin through global route, so that detailed routing leaves hold met and the
