@@ -1,0 +1,55 @@
+Slice rebuilt by make
+=====================
+
+Runs ``slice-base-make-1`` and ``-2`` build the slice with ``make LEVEL=vdec_slice finish abstract`` from the
+RTL of the freeze (the routed slice of ``slice-base-eco-2`` came from an older, equivalent netlist of the
+multiply-add), with the two ECOs of earlier runs merged into one make stage (``flow/eco.tcl``, then
+``flow/eco_swap.tcl``). Synthesis gave 20,378 cells and 5,574 um2.
+
+=================== =========== =========== =============================================
+Stage               Setup (ps)  Hold (ps)   Note
+=================== =========== =========== =============================================
+Global placement    +88.4       --          ideal clocks
+Placed              +84.7       --          44% utilization
+Clock tree          +33.6       +4.9        1,750 hold buffers
+Global route        +24.1       +3.4        76 hold buffers, no overflow
+Detailed route      +24.3       -0.1        0 DRC markers, extracted
+ECO, rerouted       +27.1       -1.0        run ``-1``: 70 hold buffers, 1 tree branch split
+Flavour swaps       +25.6       +6.0        run ``-1``: 19 registers, final view
+ECO, rerouted       +21.2       -0.3        run ``-2``: as ``-1`` plus one slew buffer
+Flavour swaps       +21.2       +5.4        run ``-2``: 21 registers
+=================== =========== =========== =============================================
+
+The ECO found one tree buffer fed over 70 um of wire and split its branch:
+
+::
+
+    eco: tree buffer clkbuf_leaf_69_core_clk_regs input slew 88.4 ps at SS
+    eco: 15 pins over their slew limit, 11 inputs unbuffered, 1 tree buffers over 62.0 ps
+    eco: 9 pins over their slew limit after repair
+
+The whole ``signoff run`` of ``slice-base-make-1`` passed every check but ``electrical`` (and ``record``,
+which needs ``--record``):
+
+::
+
+    fail slew/func/SS: 9 pins over; worst _36851_/B 0.3387 ns (at most 0.32), _36853_/A 0.3385 ns (at most 0.32)
+
+All nine pins are loads of one net, driven by a NAND2x1 with nine loads. ``repair_design`` judges slew on
+its own estimate of the wires and saw nothing wrong with it, while the extracted parasitics put it 19 ps over.
+The ECO now reads the violators from the extracted timing after ``repair_design`` and puts a BUFx6f beside
+the driver of each such net (run ``-2``):
+
+::
+
+    eco: _17071_ buffered, 9 loads
+    eco: 1 nets buffered, 0 pins over their slew limit
+    eco: setup WNS 21.2 ps, TNS 0.0 ps
+    eco: 0 pins over their slew limit
+
+Hold after the swaps is 5.4 ps at FF, short of the 6 ps margin that the slice keeps for flat timing: seven
+endpoints stayed under 6 ps, whose launching registers were already of the slowest flavour or had no setup
+to spare.
+
+The first run also showed that the stamps were taken before the stage ahead of them had run, so a second
+``make`` rebuilt the whole slice from the floorplan. Each stamp now depends on the database before it.
