@@ -53,3 +53,43 @@ to spare.
 
 The first run also showed that the stamps were taken before the stage ahead of them had run, so a second
 ``make`` rebuilt the whole slice from the floorplan. Each stamp now depends on the database before it.
+
+Sign-off
+--------
+
+The ECO stage of ``slice-base-make-2`` ran at commit 5b92f82; commit d240f97 later only adds the hold condition
+that starts the top's ECO, which leaves the slice's ECO as it was. The whole ``signoff run`` of the slice
+(``signoff run signoff/vdec_slice.toml --record``) passes:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS vdec_slice-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================================== ==================== ============================================
+Figure                                   Value                Source
+======================================== ==================== ============================================
+Setup slack, func, SS                    +21.7 ps             sign-off
+Hold slack, func, FF                     +2.1 ps              sign-off
+Hold slack, SS and TT                    +13.0 and +9.1 ps    sign-off
+Clock skew and latency                   20.8 ps, 189.8 ps    sign-off
+Clock slew                               48.9 ps              sign-off
+Port skew                                13.4 ps              sign-off
+Placed cells, utilization                21,272, 46.1%        sign-off
+Power (workload at TT), IR drop          44.2 mW, 0.47%       sign-off (RAMs at 1.5 mW each)
+Routed wire, DRC                         148,603 um, 0        sign-off
+Tree skew SS/TT/FF                       20.8/18.9/20.6 ps    ``make check-clock-tree``
+Insertion SS/TT/FF                       200.8/152.4/126.8 ps ``make check-clock-tree``
+RAM clock from the flops' mean, at most  30.0 ps              ``make check-clock-tree``
+Scan shift                               4 chains of 603      ``make check-scan-shift``, PASS
+SLVT share                               0.1% (18 cells)      ``make check-cell-mix``
+======================================== ==================== ============================================
+
+Hold at FF reads 2.1 ps in sign-off against 6.0 ps in the flow's own final timing, so the margin kept for
+flat timing at the top is mostly used up.

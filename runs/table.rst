@@ -52,4 +52,6 @@ top-base-cts-10     clock tree     +3.1      0         +13.5 --       --  --    
 top-base-place-5    placed         +89.5     0         --    --       --  --         40 um strip
 top-base-cts-11     clock tree     +12.1     0         +8.3  --       --  113,423    10 ps hold margin
 top-base-groute-14  global route   +0.7      0         +0.8  0        --  113,447    estimated RC
+slice-base-make-1   final          +25.6     0         +6.0  0        0   5,966      electrical: 9 pins
+slice-base-make-2   final          +19.8     0         +6.0  0        0   5,966      SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
