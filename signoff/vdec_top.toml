@@ -1,6 +1,8 @@
 include = "signoff/vdec_top.limits.toml"
 name = "vdec_top-$rev"
 design = "design.json"
+# The flat top holds about 200,000 cells, so every tool gets three times its usual time.
+patience = 3
 
 [vars]
 rev = "base"
