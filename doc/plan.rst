@@ -501,6 +501,21 @@ arith              About 82,000 multiply-add cases on every slice: cancellation 
 
 The memory model checks every AR: 32-byte alignment, at most 8 beats, no 4 KB crossing, header bursts
 inside 256 bytes and body chunks inside 128 bytes, and ARVALID held with a stable address until ARREADY.
-The project's own checks cover what sign-off does not measure: a four-state Icarus run of the top in which
-no control output is unknown after reset (``make xcheck``), the floorplan and scan check of a placed level
-(``make check-flow``) and the pin comparison between revisions (``make compare-pins``).
+The project's own checks cover what sign-off does not measure:
+
+======================== ====================================================================================
+Target                   Check
+======================== ====================================================================================
+``xcheck``               Four-state Icarus run of the top, no control output unknown after reset
+``check-flow``           Floorplan and scan plan of a placed level: outline, channels at most 12 um, macro
+                         orientation, pin sides, routing layers, every chain traced
+``check-clock-tree``     Slice tree: skew, insertion, RAM clock offset and tree-pin slew at SS, TT and FF
+``check-scan-shift``     Shift through every chain of the final netlist, at the top through all eight slices
+``check-cell-mix``       Utilization and SLVT share of a final level
+``check-flat-timing``    Setup and hold of the top with every slice as its netlist and parasitics, both modes,
+                         SS and FF, beside the top's own timing with the slice's Liberty view
+``compare-pins``         Pins of revision B against the base revision
+======================== ====================================================================================
+
+``make signoff`` builds both levels to GDS and runs the sign-off command and these checks, counting every
+step that fails.
