@@ -59,8 +59,16 @@ set slew_pins [sta::max_slew_violation_count]
 puts "eco: $slew_pins pins over their slew limit, [llength $unbuffered] inputs unbuffered,\
     [llength $far_buffers] tree buffers over $eco_clock_slew ps"
 
-if {$setup >= 0 && $hold >= $eco_hold_trigger && ![llength $unbuffered] && !$slew_pins && ![llength $far_buffers]} {
-    puts [format "eco: setup %.1f ps and hold %.1f ps need no change" $setup $hold]
+set clean [expr {$setup >= 0 && $hold >= $eco_hold_trigger && ![llength $unbuffered] && !$slew_pins && ![llength $far_buffers]}]
+if {$clean || !$eco_reroute} {
+    if {$clean} {
+        puts [format "eco: setup %.1f ps and hold %.1f ps need no change" $setup $hold]
+    } else {
+        puts [format "eco: setup %.1f ps and hold %.1f ps left to the flavour swaps, the rest left as it is" $setup $hold]
+        foreach port $unbuffered {
+            puts "eco: input [$port getName] left unbuffered"
+        }
+    }
     file copy -force $out_dir/route.odb $out_dir/eco_routed.odb
     file copy -force $out_dir/route.spef $out_dir/eco_routed.spef
     close [open $out_dir/eco_split.txt w]

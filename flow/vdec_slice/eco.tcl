@@ -11,3 +11,6 @@ set eco_clock_slew 62.0
 # Hold is buffered up to the margin that the slice keeps for flat timing at the top.
 set eco_hold_margin $hold_margin
 set eco_hold_trigger $hold_margin
+
+# The slice is routed again after its ECO.
+set eco_reroute 1
