@@ -34,8 +34,10 @@ foreach name $far_buffers {
 
 # Slow the launching registers of the last hold misses
 # Routing again moves hold by up to 16 ps. A flop of the next slower flavour has the same footprint and
-# pins, so it replaces the launching register without new wires. A swap that costs setup is undone.
+# pins, so it replaces the launching register without new wires. A swap that takes setup under its margin,
+# or under the worst setup slack where that is already less, is undone.
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set setup_floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_cmd max])}]
 set swapped 0
 for {set round 1} {$round <= 3} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -64,7 +66,7 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         $inst swapMaster $slow_master
-        if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+        if {[sta::worst_slack_cmd max] < $setup_floor} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             continue
         }
