@@ -36,6 +36,12 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Power from the workload run with ring_clk at its 100 MHz sign-off period
+# The other runs clock the ring at 3 ns to cover more ring traffic in a short run.
+
+[power]
+workload = "+test=workload +ring_period_ns=10"
+
 # Hardened slice and the RAMs inside it
 
 [[macro]]
@@ -76,7 +82,7 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_up", "u_ring_node.ring_up"]
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "core_up", "ring_up"]
 reason = "four-phase request and acknowledge, and each domain's reset state, through two-flop synchronizers"
 
 [[crossing]]

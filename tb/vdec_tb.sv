@@ -1240,6 +1240,9 @@ module vdec_tb;
       default:
         fail($sformatf("no run named %s", test_name));
     endcase
+    // The power run clocks the ring at its sign-off period
+    if ($value$plusargs("ring_period_ns=%f", ring_period))
+      ;
     run_latency_min = memory.latency_min;
     run_latency_max = memory.latency_max;
     run_ar_stall = memory.ar_stall_percent;
