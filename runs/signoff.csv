@@ -14,3 +14,18 @@ vdec_slice-base,setup_slack_ns,0.021749
 vdec_slice-base,synth_cells,20371
 vdec_slice-base,timed_endpoints,12206
 vdec_slice-base,wire_length_um,148603
+vdec_top-base,bench_components_per_cycle,8
+vdec_top-base,bench_first_beat_latency_cycles,21
+vdec_top-base,bench_long_field_components_per_cycle,1
+vdec_top-base,cell_area_um2,4810.06
+vdec_top-base,core_area_um2,144004
+vdec_top-base,die_area_um2,146931
+vdec_top-base,excepted_endpoints,370
+vdec_top-base,exceptions,10
+vdec_top-base,hold_slack_ns,-0.025338
+vdec_top-base,max_delays_ns,1
+vdec_top-base,period_ns,1.176
+vdec_top-base,setup_slack_ns,-0.002714
+vdec_top-base,synth_cells,28399
+vdec_top-base,timed_endpoints,25979
+vdec_top-base,wire_length_um,852433

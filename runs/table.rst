@@ -54,4 +54,9 @@ top-base-cts-11     clock tree     +12.1     0         +8.3  --       --  113,42
 top-base-groute-14  global route   +0.7      0         +0.8  0        --  113,447    estimated RC
 slice-base-make-1   final          +25.6     0         +6.0  0        0   5,966      electrical: 9 pins
 slice-base-make-2   final          +19.8     0         +6.0  0        0   5,966      SIGNOFF PASS
+top-base-place-6    placed         +101.2    0         --    --       --  --         make, new slice views
+top-base-cts-12     clock tree     +10.6     0         +8.2  --       --  --         make
+top-base-groute-15  global route   +4.6      0         -1.6  0        --  --         make
+top-base-route-1    detailed route -2.7      -2.7      -11.0 0        0   --         extracted, 80 min
+top-base-final-1    final          -2.7      -2.7      -21.4 0        0   --         swaps; sign-off hold
 =================== ============== ========= ========= ===== ======== === ========== ==================

@@ -1,9 +1,10 @@
 Top route, base revision
 ========================
 
-Run ``top-base-route-1`` routes the top of ``top-base-groute-14``'s settings, rebuilt by make on the views
-of the slice of ``slice-base-make-2`` (placed WNS +101.2 ps, clock tree setup +10.6 ps and hold +8.2 ps,
-global route with no overflow, setup +4.6 ps and hold -1.6 ps after repair). Detailed routing on 8 threads
+Run ``top-base-route-1`` routes the top that make rebuilt at commit a31bbf5 on the views of the slice of
+``slice-base-make-2``, with the settings of ``top-base-groute-14``: placed WNS +101.2 ps
+(``top-base-place-6``), clock tree setup +10.6 ps and hold +8.2 ps (``top-base-cts-12``), global route with
+no overflow, setup +4.6 ps and hold -1.6 ps after repair (``top-base-groute-15``). Detailed routing on 8 threads
 took 1 hour 20 minutes and 19 GB and ended clean:
 
 =========== ============ ===========================

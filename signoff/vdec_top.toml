@@ -66,6 +66,29 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# Structure
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "reads are 32-byte aligned and at most 8 beats long, so the low address bits and the high length bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
+         "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
+         "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+         "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]",
+         "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]",
+         "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]",
+         "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]",
+         "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]",
+         "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]",
+         "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]",
+         "desc_data[127]", "m_axi_rresp[0]"]
+reason = "reserved descriptor fields, which the top ignores, and the low RRESP bit, since OKAY and EXOKAY are both taken as success"
+
 # Crossings
 
 [[crossing]]
