@@ -25,6 +25,7 @@ vdec_top-base,exceptions,10
 vdec_top-base,hold_slack_ns,-0.025338
 vdec_top-base,max_delays_ns,1
 vdec_top-base,period_ns,1.176
+vdec_top-base,power_mw,363.374
 vdec_top-base,setup_slack_ns,-0.002714
 vdec_top-base,synth_cells,28399
 vdec_top-base,timed_endpoints,25979

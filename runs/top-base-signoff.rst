@@ -77,3 +77,23 @@ shift       FF        +902.0       +902.0       -4.2         -4.2
 
 Figures are in ps. "Top" is the top with the slice's Liberty view; "flat" reads every slice as its netlist and
 parasitics. In shift mode at SS flat hold reads 9.7 ps worse than the top's own view.
+
+Second whole run
+----------------
+
+With those three mended, the whole run was repeated on the same view (commit ac5b992, 34 minutes):
+
+::
+
+    SIGNOFF FAIL vdec_top-base (not signed off): 23 passed; failed: ir; open: equiv, rtl, structure, slack,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  ir           0 of 2 items passed, 570 s
+            fail drop/VDD: 2.7994 % (at most 2), 19.6 mV at gen_slice[0].u_slice (68.82, 93.6)
+            fail drop/VSS: 3.2801 % (at most 2), 23 mV at gen_slice[0].u_slice (68.628, 93.59)
+
+``ir`` ran for the first time, now that the power is known, and misses the top's share of the drop. The worst
+point lies inside slice 0, fed over the 26 M9 pins through M8 and the drops onto the slice's M5 straps. Those
+drops have been three cuts tall since ``top-base-groute-10``, which gave M6 back to routing but was not
+weighed against the drop; the row went into ``signoff/pending`` after this run started, so the run counts it
+as failed rather than open. The other misses are those of the first run, each under its pending row, and
+``runs/signoff.csv`` holds this run's figures.
