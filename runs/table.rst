@@ -59,4 +59,5 @@ top-base-cts-12     clock tree     +10.6     0         +8.2  --       --  --    
 top-base-groute-15  global route   +4.6      0         -1.6  0        --  --         make
 top-base-route-1    detailed route -2.7      -2.7      -11.0 0        0   --         extracted, 80 min
 top-base-final-1    final          -2.7      -2.7      -21.4 0        0   --         swaps; sign-off hold
+slice-eco-incr-1    ECO, route     --        --        --    --       --  --         DRT-1231, not kept
 =================== ============== ========= ========= ===== ======== === ========== ==================

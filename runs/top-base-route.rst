@@ -47,7 +47,7 @@ of one strip bin (up to 78.7 ps), five leaf buffers of the dealer's gated clock 
 
 These would be mended by the slice's kind of ECO, which routes the whole level again afterwards, but the
 top's route takes 80 minutes. An incremental route of only the changed nets was tried on the slice's routed
-database (``slice-eco-incremental-1``, with a copy of the ECO script that is not kept): with the extraction
+database (``slice-eco-incr-1``, with a copy of the ECO script that is not kept): with the extraction
 in the same session the router counted 296,694 markers 30% into its first pass, because extraction drops the
 patches of the wires that stay; with the extraction in a session of its own it counted 203 at 40%, and then
 stopped:
