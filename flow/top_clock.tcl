@@ -150,8 +150,18 @@ set taps [dict create \
     0 [list [lindex $branch_x 0] [lindex $near_branches 0] $trunk_x $strip [lindex $branch_x 1] [lindex $near_branches 1]] \
     1 [list [lindex $branch_x 0] [lindex $far_branches 0] $trunk_x $middle [lindex $branch_x 1] [lindex $far_branches 1]] \
     2 [list $trunk_x $north]]
-set lower_taps [dict get $taps 0]
 set tap_y [dict create 0 $strip_y 1 $middle_y 2 $root_y]
+# Return the x and net of the tap nearest to x, from a list of x and net pairs
+proc nearest_tap {taps x} {
+    set nearest {}
+    foreach {tap_x tap_net} $taps {
+        if {![llength $nearest] || abs($tap_x - $x) < abs([lindex $nearest 0] - $x)} {
+            set nearest [list $tap_x $tap_net]
+        }
+    }
+    return $nearest
+}
+
 set bins {}
 foreach iterm $flop_pins {
     lassign [[$iterm getInst] getLocation] x y
@@ -173,13 +183,7 @@ dict for {key pins} $bins {
     set x [expr {$sum_x / [llength $pins] / $micron}]
     set y [expr {$sum_y / [llength $pins] / $micron}]
     set tier [lindex [split $key _] 1]
-    set tap ""
-    foreach {tap_x tap_net} [dict get $taps $tier] {
-        if {$tap eq "" || abs($tap_x - $x) < abs($nearest_x - $x)} {
-            set tap $tap_net
-            set nearest_x $tap_x
-        }
-    }
+    lassign [nearest_tap [dict get $taps $tier] $x] nearest_x tap
     set net [add_path clk_strip_bin$key $trunk_buffer $nearest_x [dict get $tap_y $tier] $x $y $tap]
     foreach iterm $pins {
         $iterm connect $net
@@ -194,13 +198,7 @@ foreach iterm $gate_pins {
     lassign [[$iterm getInst] getLocation] x y
     set x [expr {double($x) / $micron}]
     set y [expr {double($y) / $micron}]
-    set tap ""
-    foreach {tap_x tap_net} $lower_taps {
-        if {$tap eq "" || abs($tap_x - $x) < abs($nearest_x - $x)} {
-            set tap $tap_net
-            set nearest_x $tap_x
-        }
-    }
+    lassign [nearest_tap [dict get $taps 0] $x] nearest_x tap
     set label [regsub -all {\W+} [[$iterm getInst] getName] _]
     $iterm connect [add_path clk_gate_$label $trunk_buffer $nearest_x $strip_y $x $y $tap]
 }
