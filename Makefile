@@ -132,15 +132,16 @@ $(BUILD_DIR)/route.stamp: FORCE $(BUILD_DIR)/groute.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/groute.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/detail_route.log
 
-# Timing, slew and hold ECO on the routed database, then flavour swaps on its own extraction
+# Timing, slew and hold ECO on the routed database, a mending round on its extraction, then flavour swaps
 eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/eco.stamp: FORCE $(BUILD_DIR)/route.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/route.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/ports.tcl flow/eco.tcl flow/eco_swap.tcl \
+	@flow/stamp.sh $@ $(BUILD_DIR)/route.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/ports.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/eco_swap.tcl \
 		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(BUILD_DIR)/eco_mend.log
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD_DIR)/eco_swap.log
 
 # Final database, DEF, netlist, SPEF and GDS

@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/ports.tcl
+source flow/eco_common.tcl
 source flow/$level/cts.tcl
 source flow/$level/route.tcl
 source flow/$level/eco.tcl
@@ -76,9 +77,7 @@ puts "eco: $slew_pins pins over their slew limit, [llength $unbuffered] inputs u
 
 # Count the markers that detailed routing left
 # A routed database with markers is routed again, even with nothing else to mend.
-set handle [open $out_dir/route_drc.rpt]
-set route_markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+set route_markers [count_markers $out_dir/route_drc.rpt]
 puts "eco: $route_markers markers left by detailed routing"
 
 set clean [expr {$setup >= 0 && $hold >= $eco_hold_trigger && ![llength $unbuffered] && !$slew_pins && ![llength $far_buffers] \
@@ -116,39 +115,9 @@ buffer_inputs $unbuffered $port_buffer eco
 repair_design -slew_margin $eco_slew_margin
 puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair"
 
-# Buffer each net that is still over its slew limit
-# repair_design judges slew on its own estimate of the wires, which left one NAND2 net of the slice at 339 ps
-# on the extracted parasitics against the limit of 320. A buffer beside the driver takes every load.
+# Buffer each net that is still over its slew limit on the estimated wires
 set micron [$block getDbUnitsPerMicron]
-tee -variable slew_report -quiet {report_check_types -max_slew -violators}
-set slow_nets {}
-foreach line [split $slew_report \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        set pin [get_pins -quiet $pin_name]
-        if {[llength $pin]} {
-            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-}
-set buffered 0
-foreach net_name [dict keys $slow_nets] {
-    set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [iterm_pin $iterm]
-        }
-    }
-    lassign [[$driver getInst] getLocation] x y
-    incr buffered
-    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {double($x) / $micron}] \
-        [expr {double($y) / $micron}]] -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
-    puts "eco: $net_name buffered, [llength $loads] loads"
-}
+set buffered [llength [buffer_slow_nets $slew_buffer eco_slew]]
 puts "eco: $buffered nets buffered, [sta::max_slew_violation_count] pins over their slew limit"
 
 # Feed each far tree buffer from a new buffer at the level above
@@ -279,12 +248,7 @@ check_placement -verbose
 global_connect
 check_supplies
 detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set markers 0
-if {[file exists $out_dir/eco_drc.rpt]} {
-    set handle [open $out_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-}
+set markers [count_markers $out_dir/eco_drc.rpt 1]
 puts "eco: $markers DRC markers"
 
 set antenna_violations [check_antennas -report_file $out_dir/eco_antenna.rpt]

@@ -1,0 +1,79 @@
+# Procedures shared by the ECO's stages
+
+# Count the markers in a detailed router's report
+# The router writes no report for some clean runs, so a caller may let a missing report count none.
+proc count_markers {report {optional 0}} {
+    if {![file exists $report]} {
+        if {$optional} {
+            return 0
+        }
+        error "FLOW FAIL: no router report $report"
+    }
+    set handle [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $markers
+}
+
+# Signal and clock nets named in a detailed router's report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# Buffer each net that is still over its slew limit
+# repair_design judges slew on its own estimate of the wires, which left one NAND2 net of the slice at 339 ps
+# on the extracted parasitics against the limit of 320. A buffer beside the driver takes every load.
+# Returns the names of the buffered nets.
+proc buffer_slow_nets {buffer_cell prefix} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+    set slow_nets {}
+    foreach line [split $slew_report \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin]} {
+                dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+    set buffered {}
+    foreach net_name [dict keys $slow_nets] {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [iterm_pin $iterm]
+            }
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lappend buffered $net_name
+        set count [llength $buffered]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $micron}] \
+            [expr {double($y) / $micron}]] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        puts "eco: $net_name buffered, [llength $loads] loads"
+    }
+    return $buffered
+}
