@@ -2,18 +2,18 @@ name,figure,value
 vdec_slice-base,bench_components_per_cycle,8
 vdec_slice-base,bench_first_beat_latency_cycles,21
 vdec_slice-base,bench_long_field_components_per_cycle,1
-vdec_slice-base,cell_area_um2,2959.07
+vdec_slice-base,cell_area_um2,2966.21
 vdec_slice-base,core_area_um2,11933.1
 vdec_slice-base,die_area_um2,12410
 vdec_slice-base,excepted_endpoints,0
 vdec_slice-base,exceptions,4
-vdec_slice-base,hold_slack_ns,0.00805
+vdec_slice-base,hold_slack_ns,0.008017
 vdec_slice-base,period_ns,1.176
-vdec_slice-base,power_mw,44.3503
-vdec_slice-base,setup_slack_ns,0.022686
+vdec_slice-base,power_mw,44.3509
+vdec_slice-base,setup_slack_ns,0.012489
 vdec_slice-base,synth_cells,20371
 vdec_slice-base,timed_endpoints,12206
-vdec_slice-base,wire_length_um,156570
+vdec_slice-base,wire_length_um,155966
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1

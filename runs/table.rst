@@ -87,4 +87,6 @@ slice-b-make-8      global route   +16.3     0         +8.1  0        --  --    
 slice-b-make-9      final          +48.9     0         +7.0  0        2   --         ECO at bd3c358
 slice-base-make-6   final          +22.7     0         +8.1  0        0   --         4 slew pins
 slice-base-make-7   final          --        --        --    --       1   --         short to VSS
+slice-mend-1        mend, in place --        --        --    --       1   --         stopped
+slice-base-make-8   final          +12.5     0         +8.0  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
