@@ -1,4 +1,19 @@
 name,figure,value
+vdec_slice-b,bench_components_per_cycle,8
+vdec_slice-b,bench_first_beat_latency_cycles,21
+vdec_slice-b,bench_long_field_components_per_cycle,1
+vdec_slice-b,cell_area_um2,2889.58
+vdec_slice-b,core_area_um2,11269.5
+vdec_slice-b,die_area_um2,11732.8
+vdec_slice-b,excepted_endpoints,0
+vdec_slice-b,exceptions,4
+vdec_slice-b,hold_slack_ns,0.00283
+vdec_slice-b,period_ns,1.176
+vdec_slice-b,power_mw,44.3219
+vdec_slice-b,setup_slack_ns,0.010505
+vdec_slice-b,synth_cells,20371
+vdec_slice-b,timed_endpoints,12206
+vdec_slice-b,wire_length_um,170007
 vdec_slice-base,bench_components_per_cycle,8
 vdec_slice-base,bench_first_beat_latency_cycles,21
 vdec_slice-base,bench_long_field_components_per_cycle,1

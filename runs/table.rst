@@ -89,4 +89,5 @@ slice-base-make-6   final          +22.7     0         +8.1  0        0   --    
 slice-base-make-7   final          --        --        --    --       1   --         short to VSS
 slice-mend-1        mend, in place --        --        --    --       1   --         stopped
 slice-base-make-8   final          +12.5     0         +8.0  0        0   --         SIGNOFF PASS
+slice-b-make-10     final          +10.5     0         +2.8  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
