@@ -298,6 +298,6 @@ parasitics. The port slack rests on neither, since the port paths stay in the to
 .. |slack_ring_scan_hold| replace:: +188.3 ps
 .. |drop_top_VDD| replace:: (figure pending)
 .. |drop_top_VSS| replace:: (figure pending)
-.. |drop_slice_VDD| replace:: 0.46% (slice-base-eco-5)
-.. |drop_slice_VSS| replace:: (figure pending)
+.. |drop_slice_VDD| replace:: 0.46% (slice-base-make-8)
+.. |drop_slice_VSS| replace:: 0.44% (slice-base-make-8)
 .. |power_TT| replace:: (figure pending)
