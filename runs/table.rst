@@ -92,6 +92,7 @@ slice-base-make-8   final          +12.5     0         +8.0  0        0   --    
 slice-b-make-10     final          +10.5     0         +2.8  0        0   --         SIGNOFF PASS
 top-base-make-3     global route   -8.8      -181.6    +10.1 0        --  --         slice-base-make-8
 top-base-make-3     detailed route -20.7     -582.3    -6.9  0        0   --         extracted
+top-base-make-3     final          +19.7     0         +4.0  0        0   --         signoff, part
 top-b-make-1        global route   -18.5     -57.3     +10.0 0        --  --         slice-b-make-10
 top-b-make-1        detailed route -5.0      -6.3      -8.2  0        0   --         ECO stopped
 =================== ============== ========= ========= ===== ======== === ========== ==================

@@ -14,7 +14,12 @@ Clock tree                     +7.4 ps             +5.6 ps             --
 Global route                   -8.8 ps             +10.1 ps            overflow 0
 Detailed route (extracted)     -20.7 ps            -6.9 ps             0 markers, 18 slew pins
 ECO after its reroute          -55.1 ps            -3.4 ps             0 markers, 5 slew pins
+Mending stage                  -53.3 ps            -3.5 ps             0 markers, 0 slew pins
+Flavour swaps                  +14.9 ps            +1.5 ps             204 cells to SL
 ============================== =================== =================== ===================
+
+These are the flow's own figures on its extraction, read back as sign-off reads it. No sign-off run has
+judged this top yet.
 
 Detailed route took 89 minutes and the ECO's whole reroute about 80, with revision B's top routing beside
 them at 6 threads.
@@ -39,10 +44,40 @@ data register:
                    1746.6 ^ bus_data[3]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
                     -55.1   slack (VIOLATED)
 
-The port budget counts from the register nearest the mean clock arrival (682.9 ps at SS), while the read data
-register behind the dealer's data clock gate is clocked at 570.6 ps, 112 ps early. That register's clock comes
-off the west tap through two pads and the gate, while the merge's gated registers wait behind ten pads. The
-trial of the top to global route had read the same register 138 ps before the mean (``top-trial-groute-1``).
-The fix belongs in the top's clock balance (``flow/top_clock.tcl``), which pads each group up to the latest on
-placement estimates: the read data register's group has to reach the mean of the routed tree. That change was
-not made in this session.
+The input budget counts from a reference register's clock, read late with the 5% derate (682.9 ps at SS),
+while the read data register's clock is read early (570.6 ps), so the path loses 112 ps against its 640 ps
+budget. Without the derate the gap is about 50 ps: ``make check-clock-tree`` on the rerouted database (run in
+a scratch folder) reads the top's flops from 599.9 to 652.2 ps at SS, mean 629.1 ps, skew 52.4 ps. The rest
+is the derate on a tree of over 600 ps. The launch is a port, so the trunk that both clocks share earns no
+reconvergence credit (the report reads 0.0 ps).
+The mending stage buffered the three nets of the last five slew pins and routed their six nets again to
+no marker, in 41 minutes at the top. The swap stage then sped 204 cells on the failing paths to the SL
+flavour and slowed 4 registers to repair hold, which left setup at +14.9 ps and hold at +1.5 ps. The margin
+on the read data port is thin: shorter insertion at the top, or a reference and port registers on one
+branch, would give time back. Neither change was made in this session.
+
+Sign-off, in part
+-----------------
+
+The finished top was judged by sign-off for the checks that its earlier misses and pending rows named, with
+``--only slack,electrical,clocks,routing,macros`` and ``--only levels,placement``. Each passed; they are
+listed as failed only because the pending rows of ``top-base-eco-3`` were still in place, which were then
+removed:
+
+::
+
+    FAIL  slack        33 of 34 items passed, 141 s
+            fail pending/*: nothing fails under the pending row vdec_top:slack: remove the row
+    setup/func/SS pass 0.019686 ns (at least 0), m_axi_rresp[1] to bus_data[3]$_SDFF_PN0_/D
+    slew/func/SS pass 0 pins over; worst place8481/A 0.312 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed, 343 s
+    figures: wire_length_um=8.5117e+05 period_ns=1.176 setup_slack_ns=0.019686 hold_slack_ns=0.00402
+
+The whole run (DRC, LVS, equivalence, power and the drop with the slices counted, the bench on the netlist)
+has not been run on this top, so it is not signed off.
+
+Own checks on the same layout: cell mix passes (SLVT 0.9%, utilization 78.8% of the core), port slack
+passes at both corners (read data +19.7 ps setup at SS and +4.0 ps hold at FF, the tightest). The clock tree
+check fails: slice 1's clock pin arrives +59.9 ps from the flops' mean at SS against 58.8 ps, and two tree
+pins read 112.9 ps (``ring_clk``'s root) and 71.3 ps (the buffer on ``core_clk``'s port) at TT against 60 ps.
+Insertion is 600.6 to 652.3 ps at SS (mean 629.2 ps), skew 51.7, 50.8 and 50.3 ps at SS, TT and FF.
