@@ -81,3 +81,17 @@ passes at both corners (read data +19.7 ps setup at SS and +4.0 ps hold at FF, t
 check fails: slice 1's clock pin arrives +59.9 ps from the flops' mean at SS against 58.8 ps, and two tree
 pins read 112.9 ps (``ring_clk``'s root) and 71.3 ps (the buffer on ``core_clk``'s port) at TT against 60 ps.
 Insertion is 600.6 to 652.3 ps at SS (mean 629.2 ps), skew 51.7, 50.8 and 50.3 ps at SS, TT and FF.
+
+``make check-flat-timing`` passes, with each slice as the netlist and parasitics of ``slice-base-make-8``:
+
+::
+
+    mode   corner   flat setup    top setup    flat hold     top hold
+    func   slow            7.1         20.0          9.0          9.0
+    func   fast          174.3        186.7          4.3          4.8
+    shift  slow          803.9        803.9         22.4         22.4
+    shift  fast          899.2        899.2          4.8          4.8
+    flat_timing: PASS
+
+Flat setup reads 12.9 ps worse than the top with the slices as abstracts. Scan shift and the top's views were
+not run on this top.
