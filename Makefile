@@ -250,37 +250,13 @@ ci-flow:
 	$(MAKE) early
 
 # Whole build of both levels and both revisions to GDS, the sign-off command and the project's own checks
-# Every step runs even after a failure, so one run lists every miss; the target fails if any step failed.
+# The revisions build side by side (slice at 8 threads, then top at 8 and 6), and each level's checks run
+# beside the next build. Each step logs to build/make_signoff/, and the target fails if any step failed.
 REVISIONS ?= base b
-revision_steps = \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) finish abstract" \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) STAGE=placed check-flow" \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) check-clock-tree" \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) check-scan-shift" \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) check-cell-mix" \
-	"signoff run signoff/vdec_slice.toml -D rev=$(1) --out build/signoff/vdec_slice-$(1)" \
-	"$(MAKE) LEVEL=vdec_slice REV=$(1) views check-views" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) finish" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) STAGE=placed check-flow" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) check-clock-tree" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) check-port-slack" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) check-scan-shift" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) check-cell-mix" \
-	"$(MAKE) REV=$(1) check-flat-timing" \
-	"signoff run signoff/vdec_top.toml -D rev=$(1) --out build/signoff/vdec_top-$(1)" \
-	"$(MAKE) LEVEL=vdec_top REV=$(1) views check-views"
-SIGNOFF_STEPS = $(foreach rev,$(REVISIONS),$(call revision_steps,$(rev))) \
-	"$(MAKE) xcheck" \
-	"$(MAKE) STAGE=final compare-pins"
+SIGNOFF_JOBS ?= 4
 
 signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff step: $$step"; \
-		if ! bash -c "$$step"; then echo "signoff step failed: $$step"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "make signoff: $$failed steps failed"; \
-	test $$failed -eq 0
+	MAKE="$(MAKE)" REVISIONS="$(REVISIONS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/make_signoff.sh
 
 # Test command of the README: model tests, function checks of both levels, the slice flow and early runs
 ci: test-model function-top function-slice ci-flow

@@ -560,5 +560,7 @@ Target                   Check
 ``compare-pins``         Pins of revision B against the base revision
 ======================== ====================================================================================
 
-``make signoff`` builds both levels to GDS and runs the sign-off command and these checks, counting every
-step that fails.
+``make signoff`` builds both levels of both revisions to GDS and runs the sign-off command and these checks,
+counting every step that fails. The two revisions build side by side, the slice at 8 threads and then the
+top at 8 (base) and 6 (revision B), and each level's checks run beside the next build. Each step writes its
+log to ``build/make_signoff/``.
