@@ -340,8 +340,13 @@ channel to the middle channel and on to the strip, with one buffer beside each s
 branch and bin wires are repeated at least every 45 um, since one buffer driving the 110 um trunk and both
 135 um branches gave 100 to 122 ps of input slew at TT against the limit of 60 ps. The strip's
 flops are grouped in bins 68 um wide, each with a root of its own, and every bin, clock gate and slice is
-padded to one latency, a slice counting with its own insertion delay from its Liberty view. ``ring_clk`` has
-its own small tree at the west end of the strip. The project's check of the top's tree adds the slice's mean
+padded to one latency. A slice counts with the mean insertion delay of its flops at SS as the slice's own
+check reads it (195.8 ps in ``slice-base-make-8``, 206.2 ps in ``slice-b-make-10``). The middle of the slow
+view's clock tree paths, 172.0 ps, starts at a clock gate and left every slice 26 to 51 ps after the top's
+flops before routing (``top-base-make-3``). ``ring_clk`` runs from its north pin down the 5 um west margin
+and along the strip, repeated like the trunk, to the root of its own small tree over the ring flops. Left to
+the tree builder and repair, the pin's first buffer sat 157 um from the pin and the root 134 um from its
+driver, with 71.3 and 112.9 ps of slew at TT. The project's check of the top's tree adds the slice's mean
 insertion delay, as the slice's own check reads it at the same corner, to each slice pin's arrival. It holds
 every flop of the top and every slice to 5% of the period (58.8 ps) from the flops' mean, the bar that
 sign-off sets for port registers, so the top's skew to 117.6 ps, and the top's insertion delay to one period.

@@ -23,7 +23,7 @@ set_case_analysis 0 $held
 # Read the slice's insertion delay
 # The slow view gives the earliest and latest clock paths from core_clk to the slice's flops, and the
 # middle of the two is taken, as the top's own sinks are balanced to their mean. A view of the placed slice
-# has no tree, and its paths are those of one unbuffered net.
+# has no tree, and its paths are those of one unbuffered net. A value in the settings takes precedence.
 set handle [open build/vdec_slice/$revision/abstract/vdec_slice_slow.lib]
 set liberty [read $handle]
 close $handle
@@ -37,7 +37,7 @@ foreach kind {min max} {
 }
 if {[info exists slice_insertion_ps]} {
     set slice_insertion $slice_insertion_ps
-    puts "top_clock: slice insertion $slice_insertion ps, set for this run"
+    puts "top_clock: slice insertion $slice_insertion ps from the settings"
 } elseif {[dict get $paths min] > 0} {
     set slice_insertion [expr {([dict get $paths min] + [dict get $paths max]) / 2.0}]
 } else {
@@ -216,8 +216,30 @@ foreach iterm $gate_pins {
     $iterm connect [add_path clk_gate_$label $trunk_buffer $nearest_x $strip_y $x $y $tap]
 }
 
+# Bring ring_clk down the west margin and along the strip to its flops
+# Its pin stands on the north edge over slice 4, about 420 um from the ring flops. The tree builder alone fed
+# them over 157 um and 134 um wires, with 71.3 and 112.9 ps of slew at TT (top-base-make-3).
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_pins [$ring_port_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+}
+set ring_x [expr {$sum_x / [llength $ring_pins] / $micron}]
+set ring_y [expr {$sum_y / [llength $ring_pins] / $micron}]
+set ring_west [add_path ring_clk_west $trunk_buffer $ring_path_x $root_y $ring_path_x $strip_y $ring_port_net]
+set ring_root [add_path ring_clk_strip $trunk_buffer $ring_path_x $strip_y $ring_x $ring_y $ring_west]
+foreach iterm $ring_pins {
+    $iterm connect $ring_root
+}
+puts [format "top_clock: ring_clk path to %d flops around %.1f, %.1f um" [llength $ring_pins] $ring_x $ring_y]
+
 # Build the register trees, the ring_clk tree among them
-set tree_nets [list ring_clk]
+set tree_nets [list [$ring_root getName]]
 foreach bin $bin_roots {
     lappend tree_nets [[[[lindex $bin 1] findITerm Y] getNet] getName]
 }

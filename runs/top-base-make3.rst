@@ -79,7 +79,8 @@ has not been run on this top, so it is not signed off.
 Own checks on the same layout: cell mix passes (SLVT 0.9%, utilization 78.8% of the core), port slack
 passes at both corners (read data +19.7 ps setup at SS and +4.0 ps hold at FF, the tightest). The clock tree
 check fails: slice 1's clock pin arrives +59.9 ps from the flops' mean at SS against 58.8 ps, and two tree
-pins read 112.9 ps (``ring_clk``'s root) and 71.3 ps (the buffer on ``core_clk``'s port) at TT against 60 ps.
+pins read 112.9 ps (``ring_clk``'s root) and 71.3 ps (the first buffer after the ``ring_clk`` pin) at TT
+against 60 ps.
 Insertion is 600.6 to 652.3 ps at SS (mean 629.2 ps), skew 51.7, 50.8 and 50.3 ps at SS, TT and FF.
 
 ``make check-flat-timing`` passes, with each slice as the netlist and parasitics of ``slice-base-make-8``:

@@ -22,12 +22,20 @@ set near_pin_y [expr {$strip_height - 3.0}]
 set repeater_spacing 45.0
 set tap_reach 12.0
 
+# ring_clk runs down the west margin, between the die edge and slices 0 and 4
+set ring_path_x 1.0
+
 # Register trees in the strip
 set clock_buffer BUFx12f_ASAP7_75t_L
 set tree_buffer BUFx16f_ASAP7_75t_L
 set cluster_size 20
 set cluster_diameter 40
 set bin_width 68.0
+
+# Slice insertion delay at SS in ps, the mean over the slice's flops from its own clock check
+# (slice-base-make-8, slice-b-make-10). The slow view's clock tree paths start at a clock gate, 137.7 ps,
+# and their middle put every slice pin about 24 ps after the top's flops before routing (top-base-make-3).
+set slice_insertion_ps [dict get {base 195.8 b 206.2} $revision]
 
 # Balance
 # Every group of sinks is padded with delay buffers until it lies within one pad of the latest. With 0.7 of a
