@@ -94,5 +94,28 @@ Insertion is 600.6 to 652.3 ps at SS (mean 629.2 ps), skew 51.7, 50.8 and 50.3 p
     shift  fast          899.2        899.2          4.8          4.8
     flat_timing: PASS
 
-Flat setup reads 12.9 ps worse than the top with the slices as abstracts. Scan shift and the top's views were
-not run on this top.
+Flat setup reads 12.9 ps worse than the top with the slices as abstracts.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/vdec_top.toml -D rev=base -j 4 --record`` at commit a9f7eb3 on the same final layout,
+beside two layout runs. It took about 64 minutes, and the DRC deck finished last at 3,801 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3801 s
+    PASS  ir           2 of 2 items passed, 1112 s
+    drop/VDD pass 1.7303 % (at most 2), 12.1 mV at gen_slice[4].u_slice (62.868, 210.79)
+    drop/VSS pass 1.7287 % (at most 2), 12.1 mV at gen_slice[0].u_slice (62.676, 93.59)
+    total pass 365.1 mW on the run +test=workload +ring_period_ns=10, mode func, corner TT
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row vdec_top:record: remove the row
+    SIGNOFF FAIL vdec_top-base (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the layout passed. The one failure is the pending row ``vdec_top:record``, which this run's
+``--record`` made stale: its figures are now in ``runs/signoff.csv``. The row was removed afterwards, and the
+run was not repeated, so this top has no SIGNOFF PASS line of its own.
+
+``make check-scan-shift`` passes on it: 6,111 cycles, chains of 6,094, 6,095, 6,094, 6,095 and 164 flops, no
+mismatch (27 minutes).
