@@ -270,34 +270,34 @@ routed slice), so the top's timing models, its insertion delay and its figures f
 slices are estimates as well. ``make check-flat-timing`` times the top again with each slice as its netlist and
 parasitics. The port slack rests on neither, since the port paths stay in the top's own logic.
 
-.. |figure_run| replace:: top-base-eco-3
-.. |core_insertion_SS| replace:: 625.7 ps
-.. |core_insertion_TT| replace:: 482.3 ps
-.. |core_insertion_FF| replace:: 403.2 ps
-.. |ring_insertion_SS| replace:: 248.5 ps
-.. |ring_insertion_TT| replace:: 200.6 ps
-.. |ring_insertion_FF| replace:: 176.3 ps
+.. |figure_run| replace:: top-base-make-3
+.. |core_insertion_SS| replace:: 629.2 ps
+.. |core_insertion_TT| replace:: 478.3 ps
+.. |core_insertion_FF| replace:: 393.2 ps
+.. |ring_insertion_SS| replace:: 244.4 ps
+.. |ring_insertion_TT| replace:: 197.0 ps
+.. |ring_insertion_FF| replace:: 173.0 ps
 .. |chain0_length| replace:: 6,094
 .. |chain1_length| replace:: 6,095
 .. |chain2_length| replace:: 6,094
 .. |chain3_length| replace:: 6,095
 .. |chain4_length| replace:: 164
-.. |slack_read_data_setup| replace:: +4.6 ps
-.. |slack_read_data_hold| replace:: +22.1 ps
-.. |slack_address_setup| replace:: +28.5 ps
-.. |slack_address_hold| replace:: +38.8 ps
-.. |slack_descriptor_setup| replace:: +184.0 ps
-.. |slack_descriptor_hold| replace:: +47.3 ps
-.. |slack_attribute_setup| replace:: +48.6 ps
-.. |slack_attribute_hold| replace:: +5.2 ps
-.. |slack_ring_setup| replace:: +5,106.3 ps
-.. |slack_ring_hold| replace:: +26.5 ps
-.. |slack_status_setup| replace:: +148.9 ps
-.. |slack_status_hold| replace:: +50.4 ps
-.. |slack_ring_scan_setup| replace:: +4,526.6 ps
-.. |slack_ring_scan_hold| replace:: +188.3 ps
-.. |drop_top_VDD| replace:: (figure pending)
-.. |drop_top_VSS| replace:: (figure pending)
+.. |slack_read_data_setup| replace:: +19.7 ps
+.. |slack_read_data_hold| replace:: +4.0 ps
+.. |slack_address_setup| replace:: +43.9 ps
+.. |slack_address_hold| replace:: +10.6 ps
+.. |slack_descriptor_setup| replace:: +236.4 ps
+.. |slack_descriptor_hold| replace:: +13.7 ps
+.. |slack_attribute_setup| replace:: +47.6 ps
+.. |slack_attribute_hold| replace:: +15.3 ps
+.. |slack_ring_setup| replace:: +5,057.1 ps
+.. |slack_ring_hold| replace:: +17.9 ps
+.. |slack_status_setup| replace:: +127.2 ps
+.. |slack_status_hold| replace:: +68.4 ps
+.. |slack_ring_scan_setup| replace:: +4,618.3 ps
+.. |slack_ring_scan_hold| replace:: +140.0 ps
+.. |drop_top_VDD| replace:: 1.73%
+.. |drop_top_VSS| replace:: 1.73%
 .. |drop_slice_VDD| replace:: 0.46% (slice-base-make-8)
 .. |drop_slice_VSS| replace:: 0.44% (slice-base-make-8)
-.. |power_TT| replace:: (figure pending)
+.. |power_TT| replace:: 365.1 mW
