@@ -50,9 +50,15 @@ for mode in func shift; do
         fi
     done
 done
-grep -h "^FAIL" "$report_dir"/*.log
+# Count the misses that each run found at full precision
+# The figures above are rounded, so a hold of -0.012 ps reads -0.0 there and passes the comparison.
+run_failures=$(grep -h "^FAIL" "$report_dir"/*.log)
+if [ -n "$run_failures" ]; then
+    echo "$run_failures"
+    failed=$((failed + $(echo "$run_failures" | wc -l)))
+fi
 if [ $failed -ne 0 ]; then
-    echo "flat_timing: FAIL, $failed of 4 flat runs"
+    echo "flat_timing: FAIL, $failed misses"
     exit 1
 fi
 echo "flat_timing: PASS"
