@@ -29,6 +29,22 @@ vdec_slice-base,setup_slack_ns,0.012489
 vdec_slice-base,synth_cells,20371
 vdec_slice-base,timed_endpoints,12206
 vdec_slice-base,wire_length_um,155966
+vdec_top-b,bench_components_per_cycle,8
+vdec_top-b,bench_first_beat_latency_cycles,21
+vdec_top-b,bench_long_field_components_per_cycle,1
+vdec_top-b,cell_area_um2,5140.09
+vdec_top-b,core_area_um2,126180
+vdec_top-b,die_area_um2,128750
+vdec_top-b,excepted_endpoints,370
+vdec_top-b,exceptions,11
+vdec_top-b,hold_slack_ns,0.004351
+vdec_top-b,max_delays_ns,1
+vdec_top-b,period_ns,1.176
+vdec_top-b,power_mw,365.034
+vdec_top-b,setup_slack_ns,0.005091
+vdec_top-b,synth_cells,28445
+vdec_top-b,timed_endpoints,26037
+vdec_top-b,wire_length_um,832585
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1

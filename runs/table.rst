@@ -92,7 +92,15 @@ slice-base-make-8   final          +12.5     0         +8.0  0        0   --    
 slice-b-make-10     final          +10.5     0         +2.8  0        0   --         SIGNOFF PASS
 top-base-make-3     global route   -8.8      -181.6    +10.1 0        --  --         slice-base-make-8
 top-base-make-3     detailed route -20.7     -582.3    -6.9  0        0   --         extracted
-top-base-make-3     final          +19.7     0         +4.0  0        0   --         signoff, part
 top-b-make-1        global route   -18.5     -57.3     +10.0 0        --  --         slice-b-make-10
 top-b-make-1        detailed route -5.0      -6.3      -8.2  0        0   --         ECO stopped
+top-base-make-3     final          +19.7     0         +4.0  0        0   --         signoff, stale row
+top-base-make-4     tree           +8.4      0         +4.2  --       --  --         ring_clk path
+top-base-make-4     global route   -15.2     -440.7    +10.0 0        --  --         3addd59
+top-base-make-4     detailed route -23.3     -595.4    -0.8  0        0   --         extracted
+top-base-make-4     final          +12.7     0         -0.0  0        0   --         signoff hold miss
+top-b-make-3        tree           +3.5      0         -31.7 --       --  --         1 endpoint
+top-b-make-3        global route   -2.3      -23.7     +10.0 0        --  --         3addd59
+top-b-make-3        detailed route +11.5     0         -1.7  0        0   --         extracted
+top-b-make-3        final          +5.1      0         +4.4  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
