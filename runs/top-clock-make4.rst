@@ -100,7 +100,9 @@ register was swapped to the slowest flavour in the swap stage's first round, and
 for hold. A delay buffer in front of the scan input, placed and routed on the final database by a scripted
 stage, is the fix that follows. The project's flat timing check read the same miss and at first passed it,
 since it compared figures rounded to -0.0 ps. It now counts every miss that its timing runs report
-(commit 6296b26) and fails on this top with 4 misses.
+(commit 6296b26) and fails on this top with 4 misses. With its duplicate comparison on the rounded figures
+removed afterwards, it reads the same on this top ("flat_timing: FAIL, 4 misses") and passes on revision
+B's.
 
 ============================== ========================== ==========================
 Own check                      ``top-base-make-4``        ``top-b-make-3``

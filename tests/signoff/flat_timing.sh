@@ -44,14 +44,11 @@ for mode in func shift; do
         printf "%-6s %-6s %12s %12s %12s %12s\n" $mode $role $flat_setup $top_setup $flat_hold $top_hold
         echo "FIGURE flat_setup_${mode}_${role}_ps $flat_setup"
         echo "FIGURE flat_hold_${mode}_${role}_ps $flat_hold"
-        if awk -v s="$flat_setup" -v h="$flat_hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
-            echo "FAIL flat.$mode.$role: setup $flat_setup ps, hold $flat_hold ps"
-            failed=$((failed + 1))
-        fi
     done
 done
+
 # Count the misses that each run found at full precision
-# The figures above are rounded, so a hold of -0.012 ps reads -0.0 there and passes the comparison.
+# The figures above are rounded, so a hold of -0.012 ps reads -0.0 there.
 run_failures=$(grep -h "^FAIL" "$report_dir"/*.log)
 if [ -n "$run_failures" ]; then
     echo "$run_failures"
