@@ -40,7 +40,7 @@ CTS_SCRIPT := flow/top_clock.tcl
 FINISH_SCRIPT := flow/top_finish.tcl
 endif
 
-.PHONY: signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
+.PHONY: eco-hold signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
 
 all: place
 
@@ -144,14 +144,23 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(BUILD_DIR)/eco_mend.log
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(BUILD_DIR)/eco_swap.log
 
+# Last hold repair by register flavour
+eco-hold: $(BUILD_DIR)/eco_hold.odb
+
+$(BUILD_DIR)/eco_hold.stamp: FORCE $(BUILD_DIR)/eco.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/eco.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/eco_hold.tcl flow/$(LEVEL)/cts.tcl
+
+$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp $(BUILD_DIR)/eco.odb
+	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD_DIR)/eco_hold.log
+
 # Final database, DEF, netlist, SPEF and GDS
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/finish.stamp: FORCE $(BUILD_DIR)/eco.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/eco.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(FINISH_SCRIPT) flow/stream.py \
+$(BUILD_DIR)/finish.stamp: FORCE $(BUILD_DIR)/eco_hold.odb
+	@flow/stamp.sh $@ $(BUILD_DIR)/eco_hold.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(FINISH_SCRIPT) flow/stream.py \
 		flow/$(LEVEL)/route.tcl
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/eco_hold.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) $(FINISH_SCRIPT) 2>&1 | tee $(BUILD_DIR)/finish.log
 
 # Clock tree of a final level: skew, insertion delay, RAM or slice clock offset (ps) and clock-pin slew at TT

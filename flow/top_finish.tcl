@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/route.tcl
 read_physical_views
-load_corners $out_dir/eco.odb
+load_corners $out_dir/eco_hold.odb
 set ::clock_tree_built 1
 
 # Write the database, DEF and netlist
