@@ -105,8 +105,8 @@ core_clk   |core_insertion_SS|      |core_insertion_TT|      |core_insertion_FF|
 ring_clk   |ring_insertion_SS|      |ring_insertion_TT|      |ring_insertion_FF|
 ========== ======================== ======================== ========================
 
-These figures are from the final database of run |figure_run| of the base revision, read by
-``make check-clock-tree``. The ``core_clk`` figure is the mean over the top's own registers. Each slice's
+These figures are from the final database of run |figure_run| of the base revision after its hold stage,
+read by ``make check-clock-tree``. Each is the mean over the top's own registers of that clock. Each slice's
 registers lie within 58.8 ps of it once the slice's own insertion delay is added to the arrival at its clock pin.
 
 Resets
@@ -270,34 +270,34 @@ routed slice), so the top's timing models, its insertion delay and its figures f
 slices are estimates as well. ``make check-flat-timing`` times the top again with each slice as its netlist and
 parasitics. The port slack rests on neither, since the port paths stay in the top's own logic.
 
-.. |figure_run| replace:: top-base-make-3
-.. |core_insertion_SS| replace:: 629.2 ps
-.. |core_insertion_TT| replace:: 478.3 ps
-.. |core_insertion_FF| replace:: 393.2 ps
-.. |ring_insertion_SS| replace:: 244.4 ps
-.. |ring_insertion_TT| replace:: 197.0 ps
-.. |ring_insertion_FF| replace:: 173.0 ps
+.. |figure_run| replace:: top-base-make-4
+.. |core_insertion_SS| replace:: 657.6 ps
+.. |core_insertion_TT| replace:: 499.3 ps
+.. |core_insertion_FF| replace:: 409.9 ps
+.. |ring_insertion_SS| replace:: 392.3 ps
+.. |ring_insertion_TT| replace:: 301.5 ps
+.. |ring_insertion_FF| replace:: 251.8 ps
 .. |chain0_length| replace:: 6,094
 .. |chain1_length| replace:: 6,095
 .. |chain2_length| replace:: 6,094
 .. |chain3_length| replace:: 6,095
 .. |chain4_length| replace:: 164
-.. |slack_read_data_setup| replace:: +19.7 ps
-.. |slack_read_data_hold| replace:: +4.0 ps
-.. |slack_address_setup| replace:: +43.9 ps
-.. |slack_address_hold| replace:: +10.6 ps
-.. |slack_descriptor_setup| replace:: +236.4 ps
-.. |slack_descriptor_hold| replace:: +13.7 ps
-.. |slack_attribute_setup| replace:: +47.6 ps
-.. |slack_attribute_hold| replace:: +15.3 ps
-.. |slack_ring_setup| replace:: +5,057.1 ps
-.. |slack_ring_hold| replace:: +17.9 ps
-.. |slack_status_setup| replace:: +127.2 ps
-.. |slack_status_hold| replace:: +68.4 ps
-.. |slack_ring_scan_setup| replace:: +4,618.3 ps
-.. |slack_ring_scan_hold| replace:: +140.0 ps
+.. |slack_read_data_setup| replace:: +21.6 ps
+.. |slack_read_data_hold| replace:: +7.0 ps
+.. |slack_address_setup| replace:: +44.8 ps
+.. |slack_address_hold| replace:: +14.9 ps
+.. |slack_descriptor_setup| replace:: +249.6 ps
+.. |slack_descriptor_hold| replace:: +16.4 ps
+.. |slack_attribute_setup| replace:: +17.9 ps
+.. |slack_attribute_hold| replace:: +7.9 ps
+.. |slack_ring_setup| replace:: +5,045.7 ps
+.. |slack_ring_hold| replace:: +10.4 ps
+.. |slack_status_setup| replace:: +137.4 ps
+.. |slack_status_hold| replace:: +65.0 ps
+.. |slack_ring_scan_setup| replace:: +4,539.7 ps
+.. |slack_ring_scan_hold| replace:: +139.4 ps
 .. |drop_top_VDD| replace:: 1.73%
 .. |drop_top_VSS| replace:: 1.73%
 .. |drop_slice_VDD| replace:: 0.46% (slice-base-make-8)
 .. |drop_slice_VSS| replace:: 0.44% (slice-base-make-8)
-.. |power_TT| replace:: 365.1 mW
+.. |power_TT| replace:: 365.2 mW

@@ -48,16 +48,16 @@ vdec_top-b,wire_length_um,832585
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1
-vdec_top-base,cell_area_um2,5070.12
+vdec_top-base,cell_area_um2,5110.76
 vdec_top-base,core_area_um2,132825
 vdec_top-base,die_area_um2,135526
 vdec_top-base,excepted_endpoints,370
 vdec_top-base,exceptions,11
-vdec_top-base,hold_slack_ns,0.00402
+vdec_top-base,hold_slack_ns,0.000332
 vdec_top-base,max_delays_ns,1
 vdec_top-base,period_ns,1.176
-vdec_top-base,power_mw,365.115
-vdec_top-base,setup_slack_ns,0.019686
+vdec_top-base,power_mw,365.204
+vdec_top-base,setup_slack_ns,0.015164
 vdec_top-base,synth_cells,28445
 vdec_top-base,timed_endpoints,26037
-vdec_top-base,wire_length_um,851170
+vdec_top-base,wire_length_um,849886

@@ -99,6 +99,7 @@ top-base-make-4     tree           +8.4      0         +4.2  --       --  --    
 top-base-make-4     global route   -15.2     -440.7    +10.0 0        --  --         3addd59
 top-base-make-4     detailed route -23.3     -595.4    -0.8  0        0   --         extracted
 top-base-make-4     final          +12.7     0         -0.0  0        0   --         signoff hold miss
+top-base-make-4     hold stage     +15.2     0         +0.3  0        0   --         SIGNOFF PASS
 top-b-make-3        tree           +3.5      0         -31.7 --       --  --         1 endpoint
 top-b-make-3        global route   -2.3      -23.7     +10.0 0        --  --         3addd59
 top-b-make-3        detailed route +11.5     0         -1.7  0        0   --         extracted
