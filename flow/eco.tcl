@@ -86,10 +86,20 @@ if {$clean || !$eco_reroute} {
     if {$clean} {
         puts [format "eco: setup %.1f ps and hold %.1f ps need no change" $setup $hold]
     } else {
-        puts [format "eco: setup %.1f ps and hold %.1f ps left to the flavour swaps, the rest left as it is" $setup $hold]
+        puts [format "eco: setup %.1f ps and hold %.1f ps left to the swaps, slew and markers to the mending stage" \
+            $setup $hold]
         foreach port $unbuffered {
             puts "eco: input [$port getName] left unbuffered"
         }
+        foreach name $far_buffers {
+            puts "eco: tree buffer $name left on its branch"
+        }
+    }
+
+    # Hand the routed database and its markers to the mending stage
+    file delete -force $out_dir/eco_drc.rpt
+    if {[file exists $out_dir/route_drc.rpt]} {
+        file copy $out_dir/route_drc.rpt $out_dir/eco_drc.rpt
     }
     file copy -force $out_dir/route.odb $out_dir/eco_routed.odb
     file copy -force $out_dir/route.spef $out_dir/eco_routed.spef

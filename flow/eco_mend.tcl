@@ -29,8 +29,46 @@ set block [ord::get_db_block]
 set slew_pins [sta::max_slew_violation_count]
 set marked [marker_nets $out_dir/eco_drc.rpt]
 puts "eco_mend: $slew_pins pins over their slew limit, [llength $marked] nets in router markers"
+
+# Speed up the drivers of the slew pins, where the level asks for it
+# A driver of the fastest flavour has the same footprint and pins, so no wire changes. On the first routes of
+# top-b-make-3 and top-base-make-4 this cleared 10 of 13 and 8 of 9 pins, each a BUFx2 driving one load.
+set sped 0
+if {$slew_pins && $eco_slew_swap} {
+    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $slew_report \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {![llength $pin]} {
+                continue
+            }
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend drivers [[$driver getInst] getName]
+            }
+        }
+    }
+    foreach name [lsort -unique $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> stem]} {
+            $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+            incr sped
+            puts "eco_mend: $name $master to [[$inst getMaster] getName]"
+        }
+    }
+    set slew_pins [sta::max_slew_violation_count]
+    puts [format "eco_mend: %d drivers swapped, %d pins over their slew limit, hold WNS %.1f ps" $sped $slew_pins \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 if {!$slew_pins && ![llength $marked]} {
-    puts "eco_mend: nothing to mend, $out_dir/eco_routed.odb left as it is"
+    if {$sped} {
+        write_db $out_dir/eco_routed.odb
+        puts "eco_mend: wrote $out_dir/eco_routed.odb with no wire changed"
+    } else {
+        puts "eco_mend: nothing to mend, $out_dir/eco_routed.odb left as it is"
+    }
     exit
 }
 file copy -force $out_dir/eco_routed.odb $out_dir/eco_unmended.odb
@@ -106,6 +144,21 @@ foreach name $changed {
     }
 }
 puts "eco_mend: [llength $changed] nets ripped up: [join $changed {, }]"
+
+# Rip up every net of a level that its ECO did not route again
+# On the tops' first routes, routing only the changed nets stopped on an untouched flop's pin with no access
+# point (DRT-1231, top-base-norr-1 and top-b-norr-1), so such a layout is routed again in whole.
+if {!$eco_reroute} {
+    set ripped 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
+    }
+    puts "eco_mend: $ripped more nets ripped up, since the ECO did not route again"
+}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_mend.rpt -allow_congestion -verbose
 
 # Fill and route the ripped nets

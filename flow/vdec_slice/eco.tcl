@@ -14,5 +14,6 @@ set eco_clock_slew 62.0
 set eco_hold_margin $hold_margin
 set eco_hold_trigger $hold_margin
 
-# The slice is routed again after its ECO.
+# The slice is routed again after its ECO, and its mending stage buffers what the reroute leaves.
 set eco_reroute 1
+set eco_slew_swap 0

@@ -7,10 +7,13 @@ set eco_slew_margin 35
 set slew_buffer BUFx6f_ASAP7_75t_L
 set eco_clock_slew 62.0
 
-# The top is routed again after its ECO when anything is left to mend (about 80 minutes at 8 threads). An
-# incremental route of only the changed nets stopped on the slice with DRT-1231 (a pin with no access point on
-# a net that the ECO had not touched), so the ECO rips up and routes every net again.
-set eco_reroute 1
+# The top is not routed again by its ECO. In top-base-make-4 the full reroute took 1 h 52 min at 8 threads
+# and moved setup from -23.3 to -35.5 ps and hold from -0.8 to -8.3 ps at the flow's own extraction. An
+# incremental route of the changed nets stopped on an untouched flop's pin with no access point (DRT-1231),
+# after the ECO and in the mending stage alike. The mending stage speeds up the drivers of the slew pins,
+# and the swap and hold stages repair timing, all without new wires.
+set eco_reroute 0
+set eco_slew_swap 1
 set eco_hold_trigger 0
 set eco_hold_margin 5
 

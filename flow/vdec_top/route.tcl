@@ -6,10 +6,12 @@
 set layer_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 # Ties and slew repair before routing
-# Slew is repaired 30% under the limit on the global-route estimate, so that the extracted wires stay under it.
-# At 20%, 37 pins of top-base-make-2 were over the limit once routed.
+# Slew is repaired 40% under the limit on the global-route estimate, so that the extracted wires stay under it.
+# At 20%, 37 pins of top-base-make-2 were over the limit once routed. At 30%, 9 pins of top-base-make-4 and
+# 13 of top-b-make-3 were, which the global route had read at 198 to 239 ps and the extraction at 320 to
+# 350 ps, about 1.55 times as much.
 set tie_separation 2.0
-set route_slew_margin 30
+set route_slew_margin 40
 
 # Detailed route
 set route_iterations 64
