@@ -15,8 +15,10 @@ set setup [sta::worst_slack_cmd max]
 puts [format "eco_hold: setup WNS %.3f ps, hold WNS %.3f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
 
 # Leave a layout that meets hold as it is
+# The copy gets a time of its own, since make compares it with the stage's stamp.
 if {$hold >= 0} {
     file copy -force $out_dir/eco.odb $out_dir/eco_hold.odb
+    file mtime $out_dir/eco_hold.odb [clock seconds]
     puts "eco_hold: no hold miss, copied $out_dir/eco.odb to $out_dir/eco_hold.odb"
     exit
 }
