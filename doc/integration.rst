@@ -105,8 +105,8 @@ core_clk   |core_insertion_SS|      |core_insertion_TT|      |core_insertion_FF|
 ring_clk   |ring_insertion_SS|      |ring_insertion_TT|      |ring_insertion_FF|
 ========== ======================== ======================== ========================
 
-These figures are from the final database of run |figure_run| of the base revision after its hold stage,
-read by ``make check-clock-tree``. Each is the mean over the top's own registers of that clock. Each slice's
+These figures are from the final database of run |figure_run| of the base revision, read by
+``make check-clock-tree``. Each is the mean over the top's own registers of that clock. Each slice's
 registers lie within 58.8 ps of it once the slice's own insertion delay is added to the arrival at its clock pin.
 
 Resets
@@ -270,32 +270,32 @@ routed slice), so the top's timing models, its insertion delay and its figures f
 slices are estimates as well. ``make check-flat-timing`` times the top again with each slice as its netlist and
 parasitics. The port slack rests on neither, since the port paths stay in the top's own logic.
 
-.. |figure_run| replace:: top-base-make-4
-.. |core_insertion_SS| replace:: 657.6 ps
-.. |core_insertion_TT| replace:: 499.3 ps
-.. |core_insertion_FF| replace:: 409.9 ps
-.. |ring_insertion_SS| replace:: 392.3 ps
-.. |ring_insertion_TT| replace:: 301.5 ps
-.. |ring_insertion_FF| replace:: 251.8 ps
+.. |figure_run| replace:: top-base-make-5
+.. |core_insertion_SS| replace:: 659.2 ps
+.. |core_insertion_TT| replace:: 500.4 ps
+.. |core_insertion_FF| replace:: 410.6 ps
+.. |ring_insertion_SS| replace:: 401.8 ps
+.. |ring_insertion_TT| replace:: 309.3 ps
+.. |ring_insertion_FF| replace:: 258.5 ps
 .. |chain0_length| replace:: 6,094
 .. |chain1_length| replace:: 6,095
 .. |chain2_length| replace:: 6,094
 .. |chain3_length| replace:: 6,095
 .. |chain4_length| replace:: 164
-.. |slack_read_data_setup| replace:: +21.6 ps
+.. |slack_read_data_setup| replace:: +27.8 ps
 .. |slack_read_data_hold| replace:: +7.0 ps
-.. |slack_address_setup| replace:: +44.8 ps
-.. |slack_address_hold| replace:: +14.9 ps
-.. |slack_descriptor_setup| replace:: +249.6 ps
-.. |slack_descriptor_hold| replace:: +16.4 ps
-.. |slack_attribute_setup| replace:: +17.9 ps
+.. |slack_address_setup| replace:: +46.4 ps
+.. |slack_address_hold| replace:: +14.2 ps
+.. |slack_descriptor_setup| replace:: +250.7 ps
+.. |slack_descriptor_hold| replace:: +14.3 ps
+.. |slack_attribute_setup| replace:: +38.4 ps
 .. |slack_attribute_hold| replace:: +7.9 ps
-.. |slack_ring_setup| replace:: +5,045.7 ps
-.. |slack_ring_hold| replace:: +10.4 ps
-.. |slack_status_setup| replace:: +137.4 ps
-.. |slack_status_hold| replace:: +65.0 ps
-.. |slack_ring_scan_setup| replace:: +4,539.7 ps
-.. |slack_ring_scan_hold| replace:: +139.4 ps
+.. |slack_ring_setup| replace:: +5,039.4 ps
+.. |slack_ring_hold| replace:: +9.7 ps
+.. |slack_status_setup| replace:: +142.8 ps
+.. |slack_status_hold| replace:: +60.7 ps
+.. |slack_ring_scan_setup| replace:: +4,601.1 ps
+.. |slack_ring_scan_hold| replace:: +110.1 ps
 .. |drop_top_VDD| replace:: 1.73%
 .. |drop_top_VSS| replace:: 1.73%
 .. |drop_slice_VDD| replace:: 0.46% (slice-base-make-8)

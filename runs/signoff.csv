@@ -32,32 +32,32 @@ vdec_slice-base,wire_length_um,155966
 vdec_top-b,bench_components_per_cycle,8
 vdec_top-b,bench_first_beat_latency_cycles,21
 vdec_top-b,bench_long_field_components_per_cycle,1
-vdec_top-b,cell_area_um2,5140.09
+vdec_top-b,cell_area_um2,5171.72
 vdec_top-b,core_area_um2,126180
 vdec_top-b,die_area_um2,128750
 vdec_top-b,excepted_endpoints,370
 vdec_top-b,exceptions,11
-vdec_top-b,hold_slack_ns,0.004351
+vdec_top-b,hold_slack_ns,0.005407
 vdec_top-b,max_delays_ns,1
 vdec_top-b,period_ns,1.176
-vdec_top-b,power_mw,365.034
-vdec_top-b,setup_slack_ns,0.005091
+vdec_top-b,power_mw,365.028
+vdec_top-b,setup_slack_ns,0.010867
 vdec_top-b,synth_cells,28445
 vdec_top-b,timed_endpoints,26037
-vdec_top-b,wire_length_um,832585
+vdec_top-b,wire_length_um,828584
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1
-vdec_top-base,cell_area_um2,5110.76
+vdec_top-base,cell_area_um2,5140.15
 vdec_top-base,core_area_um2,132825
 vdec_top-base,die_area_um2,135526
 vdec_top-base,excepted_endpoints,370
 vdec_top-base,exceptions,11
-vdec_top-base,hold_slack_ns,0.000332
+vdec_top-base,hold_slack_ns,0.005249
 vdec_top-base,max_delays_ns,1
 vdec_top-base,period_ns,1.176
-vdec_top-base,power_mw,365.204
-vdec_top-base,setup_slack_ns,0.015164
+vdec_top-base,power_mw,365.196
+vdec_top-base,setup_slack_ns,0.024585
 vdec_top-base,synth_cells,28445
 vdec_top-base,timed_endpoints,26037
-vdec_top-base,wire_length_um,849886
+vdec_top-base,wire_length_um,841755

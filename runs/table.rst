@@ -100,8 +100,19 @@ top-base-make-4     global route   -15.2     -440.7    +10.0 0        --  --    
 top-base-make-4     detailed route -23.3     -595.4    -0.8  0        0   --         extracted
 top-base-make-4     final          +12.7     0         -0.0  0        0   --         signoff hold miss
 top-base-make-4     hold stage     +15.2     0         +0.3  0        0   --         SIGNOFF PASS
+top-b-inc-1         ECO, route     --        --        --    --       --  --         crash, patches
+top-b-inc-2         ECO, route     --        --        --    --       --  --         DRT-1231
+top-b-inc-3         ECO, route     --        --        --    --       --  --         DRT-1231
+top-base-norr-1     mending        --        --        --    --       --  --         DRT-1231
+top-b-norr-1        mending        --        --        --    --       --  --         DRT-1231
 top-b-make-3        tree           +3.5      0         -31.7 --       --  --         1 endpoint
 top-b-make-3        global route   -2.3      -23.7     +10.0 0        --  --         3addd59
 top-b-make-3        detailed route +11.5     0         -1.7  0        0   --         extracted
 top-b-make-3        final          +5.1      0         +4.4  0        0   --         SIGNOFF PASS
+top-base-make-5     global route   -18.7     -555.1    +8.4  0        --  --         slew margin 40%
+top-base-make-5     detailed route -6.8      -60.4     +0.2  0        0   --         0 slew pins
+top-base-make-5     final          +24.6     0         +5.2  0        0   --         SIGNOFF PASS
+top-b-make-4        global route   -3.1      -17.9     +9.7  0        --  --         slew margin 40%
+top-b-make-4        detailed route +10.9     0         -0.9  0        0   --         0 slew pins
+top-b-make-4        final          +10.9     0         +5.4  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
