@@ -239,18 +239,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_eco.rp
 # Rip up every signal and clock wire and route them again on the guides
 # Routing only the changed nets left the detailed router with 223,642 markers after its first pass on the
 # slice, and stopped it on an untouched net's pin (DRT-1231).
-set ripped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr ripped
-    }
-}
-puts "eco: $ripped nets ripped up"
+puts "eco: [rip_up_signal_nets] nets ripped up"
 
 # Fill and route again
 filler_placement $fill_cells

@@ -38,6 +38,34 @@ proc marker_nets {report} {
     return $nets
 }
 
+# Names of the nets with a pin over its slew limit
+proc slow_nets {} {
+    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+    set nets {}
+    foreach line [split $slew_report \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {[llength $pin]} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Rip up the wires of every signal and clock net, and return how many there were
+proc rip_up_signal_nets {} {
+    set ripped 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
+    }
+    return $ripped
+}
+
 # Buffer each net that is still over its slew limit
 # repair_design judges slew on its own estimate of the wires, which left one NAND2 net of the slice at 339 ps
 # on the extracted parasitics against the limit of 320. A buffer beside the driver takes every load.
@@ -45,18 +73,8 @@ proc marker_nets {report} {
 proc buffer_slow_nets {buffer_cell prefix} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
-    set slow_nets {}
-    foreach line [split $slew_report \n] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-            set pin [get_pins -quiet $pin_name]
-            if {[llength $pin]} {
-                dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
-            }
-        }
-    }
     set buffered {}
-    foreach net_name [dict keys $slow_nets] {
+    foreach net_name [slow_nets] {
         set net [$block findNet $net_name]
         set driver [$net getFirstOutput]
         if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {

@@ -35,18 +35,11 @@ puts "eco_mend: $slew_pins pins over their slew limit, [llength $marked] nets in
 # top-b-make-3 and top-base-make-4 this cleared 10 of 13 and 8 of 9 pins, each a BUFx2 driving one load.
 set sped 0
 if {$slew_pins && $eco_slew_swap} {
-    tee -variable slew_report -quiet {report_check_types -max_slew -violators}
     set drivers {}
-    foreach line [split $slew_report \n] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-            set pin [get_pins -quiet $pin_name]
-            if {![llength $pin]} {
-                continue
-            }
-            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-            if {$driver ne "NULL"} {
-                lappend drivers [[$driver getInst] getName]
-            }
+    foreach net_name [slow_nets] {
+        set driver [[$block findNet $net_name] getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend drivers [[$driver getInst] getName]
         }
     }
     foreach name [lsort -unique $drivers] {
@@ -149,15 +142,7 @@ puts "eco_mend: [llength $changed] nets ripped up: [join $changed {, }]"
 # On the tops' first routes, routing only the changed nets stopped on an untouched flop's pin with no access
 # point (DRT-1231, top-base-norr-1 and top-b-norr-1), so such a layout is routed again in whole.
 if {!$eco_reroute} {
-    set ripped 0
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr ripped
-        }
-    }
-    puts "eco_mend: $ripped more nets ripped up, since the ECO did not route again"
+    puts "eco_mend: [rip_up_signal_nets] more nets ripped up, since the ECO did not route again"
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion_mend.rpt -allow_congestion -verbose
 
