@@ -40,6 +40,88 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $tree_buffer -tree_buf $t
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -repair_clock_nets
 
+# Move each flop off a branch net onto a leaf net
+# The tree builder left a flop of the prefetch window on a branch net that also drives leaf buffers, one
+# buffer ahead of its neighbours: extract.window.prefetch[11] arrived 14 ps before every other flop at SS once
+# the tree was balanced by flavour (slice-base-make-8's ECO database). Such a flop moves to the nearest leaf net
+# below its branch, reached through buffers only, so that it stays behind the same clock gate.
+proc is_tree_buffer {iterm} {
+    return [expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+}
+proc is_flop_clock {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master] \
+        && ![[[$iterm getInst] getMaster] isBlock]}]
+}
+set moved_flops 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set stray {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[is_tree_buffer $iterm]} {
+            lappend buffers [$iterm getInst]
+        } elseif {[is_flop_clock $iterm]} {
+            lappend stray $iterm
+        }
+    }
+    if {![llength $stray] || ![llength $buffers]} {
+        continue
+    }
+    # Leaf nets below the branch: nets that drive flops and no buffer
+    set leaves {}
+    set pending [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+    while {[llength $pending]} {
+        set pending [lassign $pending below]
+        if {$below eq "NULL"} {
+            continue
+        }
+        set children {}
+        set flops 0
+        foreach iterm [$below getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_tree_buffer $iterm]} {
+                lappend children [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[is_flop_clock $iterm]} {
+                incr flops
+            }
+        }
+        if {[llength $children]} {
+            lappend pending {*}$children
+        } elseif {$flops} {
+            lappend leaves $below
+        }
+    }
+    if {![llength $leaves]} {
+        puts "cts: [llength $stray] flops on [$net getName] have no leaf net below and stay"
+        continue
+    }
+    foreach iterm $stray {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved_flops
+        puts [format "cts: %s moved from %s to %s" [[$iterm getInst] getName] [$net getName] [$nearest getName]]
+    }
+}
+puts "cts: $moved_flops flops moved off branch nets"
+
 # Collect the leaf nets of the ungated tree
 set leaf_nets {}
 set pending [list $clock_net]

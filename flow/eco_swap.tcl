@@ -29,6 +29,191 @@ foreach name $far_buffers {
     }
 }
 
+# Balance the register tree by flavour
+# The tree builder balances the gated window branches coarsely against the free ones, and the split branches
+# overshoot at the fastest flavour (slice-base-make-8: flops from 169.4 to 225.2 ps at SS, the window's high
+# gate group 22.5 ps after the mean). Every tree cell below the trunk moves its own flops only, so each one in
+# turn takes the next faster flavour when its flops arrive late on average and the next slower one when they
+# arrive early, and keeps it when the flops' distance outside a window around the median shrinks. A swap is
+# refused when it takes the clock slew on the nets into or out of the cell over the limit, or higher where it
+# was over already, or a RAM clock further than its limit from the flops' mean. The flavours share footprint
+# and pins, so no wire changes.
+proc tree_cells {port} {
+    set block [ord::get_db_block]
+    set parent [dict create]
+    set flops {}
+    set rams {}
+    set pending [list [[$block findBTerm $port] getNet] ""]
+    while {[llength $pending]} {
+        set pending [lassign $pending net driver]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [$inst getName]
+            if {[$master isBlock]} {
+                lappend rams "$name/[[$iterm getMTerm] getName]"
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                dict set parent $name $driver
+                lappend pending [[$inst findITerm Y] getNet] $name
+            } elseif {[string match ICG* [$master getName]]} {
+                dict set parent $name $driver
+                lappend pending [[$inst findITerm GCLK] getNet] $name
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops [list "$name/CLK" $driver]
+            }
+        }
+    }
+    return [list $parent $flops $rams]
+}
+
+proc arrivals {pins} {
+    return [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Squared distance of the flops outside the window
+proc window_cost {values low high} {
+    set cost 0.0
+    foreach value $values {
+        if {$value > $high} {
+            set cost [expr {$cost + ($value - $high) ** 2}]
+        } elseif {$value < $low} {
+            set cost [expr {$cost + ($low - $value) ** 2}]
+        }
+    }
+    return $cost
+}
+
+proc worst_ram_offset {ram_pins flop_mean} {
+    set worst 0.0
+    foreach value [arrivals $ram_pins] {
+        set worst [expr {max($worst, abs($value - $flop_mean))}]
+    }
+    return $worst
+}
+
+# Worst clock slew on the pins of the nets into and out of a tree cell
+proc cell_slews {inst} {
+    set slews {}
+    foreach name {A CLK Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        lappend slews $worst
+    }
+    return $slews
+}
+
+proc flavour_step {master direction} {
+    set order {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+    foreach suffix $order {
+        if {[string match *$suffix $master]} {
+            set index [expr {[lsearch $order $suffix] + $direction}]
+            if {$index < 0 || $index >= [llength $order]} {
+                return NULL
+            }
+            return [[ord::get_db] findMaster [string range $master 0 end-[string length $suffix]][lindex $order $index]]
+        }
+    }
+    return NULL
+}
+
+if {[info exists clock_balance_skew]} {
+    set block [ord::get_db_block]
+    lassign [tree_cells core_clk] tree_parent tree_flops tree_rams
+    set flop_pins [lmap flop $tree_flops {lindex $flop 0}]
+
+    # Each tree cell's flops
+    set below [dict create]
+    foreach flop $tree_flops {
+        lassign $flop pin cell
+        while {$cell ne ""} {
+            dict lappend below $cell $pin
+            set cell [dict get $tree_parent $cell]
+        }
+    }
+    set values [arrivals $flop_pins]
+    set sorted [lsort -real $values]
+    set centre [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set low [expr {$centre - $clock_balance_skew / 2.0}]
+    set high [expr {$centre + $clock_balance_skew / 2.0}]
+    set cost [window_cost $values $low $high]
+    set ram_limit [expr {max($clock_balance_ram, [worst_ram_offset $tree_rams [mean $values]])}]
+    puts [format "eco_swap: register tree %.1f to %.1f ps at SS, median %.1f ps, window cost %.0f" \
+        [lindex $sorted 0] [lindex $sorted end] $centre $cost]
+
+    # The trunk above a quarter of the flops stays as it is
+    set cells {}
+    dict for {cell pins} $below {
+        if {[llength $pins] <= [llength $flop_pins] / 4} {
+            lappend cells $cell
+        }
+    }
+    set balanced 0
+    for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+        set count $balanced
+        # Cells furthest from the centre first
+        set order [lsort -real -decreasing -index 0 [lmap cell $cells {
+            list [expr {abs([mean [arrivals [dict get $below $cell]]] - $centre)}] $cell
+        }]]
+        foreach item $order {
+            set cell [lindex $item 1]
+            set pins [dict get $below $cell]
+            set direction [expr {[mean [arrivals $pins]] > $centre ? 1 : -1}]
+            set inst [$block findInst $cell]
+            set master [$inst getMaster]
+            set next [flavour_step [$master getName] $direction]
+            if {$next eq "NULL"} {
+                continue
+            }
+            set slews [cell_slews $inst]
+            $inst swapMaster $next
+            set slew_kept 1
+            foreach before $slews after [cell_slews $inst] {
+                if {$after > max($before, $clock_balance_slew)} {
+                    set slew_kept 0
+                }
+            }
+            set try_values [arrivals $flop_pins]
+            set try_cost [window_cost $try_values $low $high]
+            if {$try_cost < $cost - 1.0 && $slew_kept \
+                    && [worst_ram_offset $tree_rams [mean $try_values]] <= $ram_limit} {
+                set cost $try_cost
+                set values $try_values
+                incr balanced
+                puts [format "eco_swap: %s %s to %s, window cost %.0f" $cell [$master getName] [$next getName] $cost]
+            } else {
+                $inst swapMaster $master
+            }
+        }
+        set sorted [lsort -real $values]
+        puts [format "eco_swap: pass %d, register tree %.1f to %.1f ps at SS, %d cells swapped" $pass \
+            [lindex $sorted 0] [lindex $sorted end] [expr {$balanced - $count}]]
+        if {$balanced == $count} {
+            break
+        }
+    }
+    puts [format "eco_swap: %d tree cells swapped, register tree %.1f to %.1f ps at SS" $balanced \
+        [lindex $sorted 0] [lindex $sorted end]]
+}
+
 # Speed up the cells of the last setup misses
 # The reroute after the ECO moves setup by tens of picoseconds on long nets (the top lost 73 ps on a merge
 # path that the ECO had repaired on estimated wires). A cell of the fastest flavour has the same footprint

@@ -17,3 +17,12 @@ set eco_hold_trigger $hold_margin
 # The slice is routed again after its ECO, and its mending stage buffers what the reroute leaves.
 set eco_reroute 1
 set eco_slew_swap 0
+
+# The register tree is balanced by flavour to a window of 24 ps around the flops' median at SS, read on late
+# arrivals, which spread about 12% wider than the midpoints that the clock check reads. Only cells that swap
+# keep clock slew at most 55 ps at SS (about 50 ps at the typical corner) and every RAM clock within 35 ps
+# of the flops' mean. Four passes over the tree cells settled within three on slice-base-make-8's database.
+set clock_balance_skew 24.0
+set clock_balance_passes 4
+set clock_balance_ram 35.0
+set clock_balance_slew 55.0
