@@ -25,7 +25,11 @@ detailed_placement
 
 # Route
 pin_access
-global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+# A level may give the router more iterations to clear overflow than its default of 50.
+if {![info exists congestion_iterations]} {
+    set congestion_iterations 50
+}
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt -verbose
 read_constraints_on_estimate -global_routing
 report_clock_skew
 report_corners groute_start

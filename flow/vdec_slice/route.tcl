@@ -6,6 +6,11 @@
 if {![info exists layer_adjustments]} {
     set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 }
+# The router runs up to 100 iterations to clear overflow, against its default of 50. The overflow sits on the
+# pending buffer's 256 read pins, which fill every M4 track over 12.3 um of its east edge: slice-base-make-8
+# cleared it only in a third round, after the router had dropped the clock's wide spacing, and the tree with
+# one flop moved (commit 3d25ba4) still had 5 gcells one track over after 50 iterations, and none after 65.
+set congestion_iterations 100
 
 # Ties and slew repair before routing
 # Slew is repaired 20% under the limit on the global-route estimate, so that the extracted wires stay under it.
