@@ -335,6 +335,27 @@ about 130 ps ahead of the flops, which makes the reset to the gate enables the s
 project's own check holds the tree to 30 ps of skew, 250 ps of insertion at every corner, 40 ps between a
 RAM's clock and the flops' mean, and 60 ps of slew on every tree pin at TT.
 
+The tree builder balances the gated branches coarsely against the free tree. In ``slice-base-make-8`` the
+256 flops behind the window's high gate arrived 22.5 ps after the mean at SS, the branches that the ECO
+splits off and speeds up to the fastest flavour arrived up to 25 ps early, and one flop of the prefetch window
+hung on a branch net beside the leaf buffers, a buffer ahead of its neighbours: 55.8 ps of skew at SS. Two
+steps now follow the tree builder (commits 3d25ba4 and 3ef9ef7):
+
+* The tree stage moves every flop left on a branch net to the nearest leaf net below that branch, reached
+  through buffers only, so that the flop stays behind the same clock gate (one flop in the base slice, none
+  in revision B's).
+* The ECO's swap stage balances the register tree by flavour before it repairs the last setup and hold
+  misses. Each tree cell that drives at most a quarter of the flops takes the next faster flavour when its
+  flops arrive late on average and the next slower one when they arrive early. The swap is kept where the
+  flops' squared distance outside a window of 24 ps around their median at SS (late arrivals) shrinks. It is
+  undone where it takes clock slew over 55 ps at SS on the nets into or out of the cell, or higher where it
+  was over already, or moves a RAM's clock more than 35 ps from the flops' mean. The flavours share
+  footprint and pins, so no wire changes.
+
+``slice-base-make-9``, built by make with both steps at commit 3ef9ef7, reads 21.3, 18.9 and 21.8 ps of skew
+at SS, TT and FF (``runs/slice-base-make9.rst``). Its swap stage changed the flavour of 38 tree cells. The
+tops have not yet been built on it.
+
 At the top, ``core_clk`` enters on the north edge over the central column channel. A trunk runs down that
 channel to the middle channel and on to the strip, with one buffer beside each slice's clock pin. Trunk,
 branch and bin wires are repeated at least every 45 um, since one buffer driving the 110 um trunk and both

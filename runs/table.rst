@@ -115,4 +115,7 @@ top-base-make-5     final          +24.6     0         +5.2  0        0   --    
 top-b-make-4        global route   -3.1      -17.9     +9.7  0        --  --         slew margin 40%
 top-b-make-4        detailed route +10.9     0         -0.9  0        0   --         0 slew pins
 top-b-make-4        final          +10.9     0         +5.4  0        0   --         SIGNOFF PASS
+slice-base-make-9   global route   --        --        --    5        --  --         GRT-0116, 50 iter.
+slice-base-make-9   global route   +69.8     0         +8.0  0        --  --         100 iterations
+slice-base-make-9   final          +6.2      0         +8.1  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================
