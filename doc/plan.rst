@@ -337,7 +337,7 @@ RAM's clock and the flops' mean, and 60 ps of slew on every tree pin at TT.
 
 The tree builder balances the gated branches coarsely against the free tree. In ``slice-base-make-8`` the
 256 flops behind the window's high gate arrived 22.5 ps after the mean at SS, the branches that the ECO
-splits off and speeds up to the fastest flavour arrived up to 25 ps early, and one flop of the prefetch window
+splits off and speeds up to the fastest flavour arrived up to 26 ps early, and one flop of the prefetch window
 hung on a branch net beside the leaf buffers, a buffer ahead of its neighbours: 55.8 ps of skew at SS. Two
 steps now follow the tree builder (commits 3d25ba4 and 3ef9ef7):
 

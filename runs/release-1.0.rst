@@ -12,10 +12,11 @@ overlapped most of the time, so the wall times below are longer than a level's b
 Reproduction
 ------------
 
-Every final database of the release is byte for byte the one recorded before: the base slice's
-``final.odb`` is ``slice-base-make-8``'s, revision B's slice is ``slice-b-make-10``'s, and revision B's top is
-``top-b-make-4``'s, and the base top's is ``top-base-make-5``'s. So the figures of the README's target table, which come from those runs,
-are the release's figures. The GDS files differ in bytes only, since the stream writer stamps its time.
+Every final database of the release is byte for byte the one recorded before: the base slice's ``final.odb``
+is ``slice-base-make-8``'s, revision B's slice is ``slice-b-make-10``'s, and revision B's top is
+``top-b-make-4``'s, and the base top's is ``top-base-make-5``'s. So the figures of the README's target table,
+which come from those runs, are the release's figures. The GDS files differ in bytes only, since the stream
+writer stamps its time.
 
 Steps
 -----
@@ -61,7 +62,8 @@ top-base-scan-shift         passed   31
 top-base-signoff            running  --
 =========================== ======== =========
 
-At 05:19 UTC, when this record was committed, the steps marked running had not ended; the script had run 331 min.
+At 05:19 UTC, when this record was committed, the steps marked running had not ended; the script had run 331
+min.
 
 Verdicts
 --------
@@ -80,10 +82,13 @@ Own checks
 
 * slice-base: check-flow passed, clock-tree failed, cell-mix passed, scan-shift passed, views passed.
 * slice-b: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, views passed.
-* top-base: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed, flat-timing passed, views passed.
-* top-b: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed, flat-timing passed, views passed.
+* top-base: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed,
+  flat-timing passed, views passed.
+* top-b: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed,
+  flat-timing passed, views passed.
 
-The base slice's clock tree check failed on skew: 55.8 ps at SS, 43.2 ps at TT, 36.2 ps at FF against 30 ps (``build/make_signoff/slice-base-clock-tree.log``).
+The base slice's clock tree check failed on skew: 55.8 ps at SS, 43.2 ps at TT, 36.2 ps at FF against 30 ps
+(``build/make_signoff/slice-base-clock-tree.log``).
 
 Hand-off views
 --------------

@@ -11,13 +11,15 @@ Cause
 -----
 
 A query of the clock arrival at every flop of ``slice-base-make-8``'s final database at SS (midway between
-early and late, as the clock check reads it), grouped by leaf net, showed three groups away from the rest:
+early and late, as the clock check reads it), grouped by leaf net, showed four groups away from the rest
+(mean of all flops 195.8 ps):
 
 ====================================================== ============ ==================================
 Group                                                  Flops        Arrival at SS (ps)
 ====================================================== ============ ==================================
-Free register tree, leaves the ECO did not touch       1,301        180.3 to 203.7
-Free leaves that the ECO split off and sped up to SL   86           169.4 to 184.9
+Free register tree, leaves the ECO did not touch       1,322        181.3 to 203.7
+Other three gates, leaves the ECO did not touch        727          191.7 to 213.5
+Free leaves that the ECO split off and sped up to SL   66           169.4 to 184.9
 Window prefetch gate, leaves split off and sped up     40           176.2 to 179.6
 Window high gate                                       256          212.8 to 225.2
 Window prefetch gate, one flop on the branch net       1            171.2
