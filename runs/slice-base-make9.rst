@@ -117,6 +117,9 @@ The own checks on its final database pass: scan shift (4 chains of 603 flops), c
 22,569 cells), the placed floorplan check (26 passed) and the clock tree. The run was not recorded in
 ``runs/signoff.csv``, which holds the release's slices.
 
+The routed slice of ``slice-base-make-9`` (metals M1 to M9 of its GDS, drawn by ``make routing-image``) is in
+``runs/vdec_slice-base-make9-final.png``.
+
 Still open
 ----------
 
