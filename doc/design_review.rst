@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any RTL was written, by working concrete cases through
 it. Each fault below was shown with a failing case and fixed in the plan. The last column names the bench run
 (``+test=NAME`` of the top testbench) or the flow run that covers the fix. A second reading of the plan added
-the cases R-1 to R-3. The rows M-1 and M-2 are mutants of the RTL that survive the mutant check because no
-stimulus within the specification reaches them.
+the cases R-1 to R-3. The rows M-1 and M-2 are mutants of the RTL that survived the mutant check. M-1 still
+survives, because no stimulus within the specification reaches it. M-2 shows at no top pin and is caught by a
+bench of the slice's own ports.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +114,13 @@ stimulus within the specification reaches them.
      - The lost reset of the slice's header credit pulse (``credit_header``). A header taken in the cycle
        before a core reset is still pulsed in the first cycle of the reset.
      - none
-     - No change. The fetch's credit counters take the core reset from the same distribution stage as the
-       slice, are held in it for at least 16 ``core_clk`` cycles and then start at 4 ("Clocks and resets"
-       in the plan, "Slice bus" in the interface document). The pulse never reaches a counter, so no top
-       pin changes.
-     - ``resets``: core resets at the minimum length in mid-traffic and while the header rings fill. The
-       mutant survives ``signoff --only mutants`` at the slice.
+     - No change to the RTL. The fetch's credit counters take the core reset from the same distribution stage
+       as the slice, are held in it for at least 16 ``core_clk`` cycles and then start at 4 ("Clocks and
+       resets" in the plan, "Slice bus" in the interface document). The pulse never reaches a counter, so no
+       top pin changes. The slice's outputs under reset are specified in the interface document ("Slice
+       ports") and tested at the slice's own ports.
+     - ``slice_reset_tb``, an extra bench of the slice's sign-off: a core reset at each edge of a two-block
+       sequence, every output held to its reset value in each cycle of the reset. The mutant is caught in
+       run ``mutants-slice-m2`` (30 of 30 and 20 of 20). Sign-off counts no extra bench at a release, where
+       the mutant still survives (19 of 20). ``resets`` also cuts its last phase at its first header beat,
+       so the top meets a header taken in the cycle before a core reset.

@@ -85,7 +85,9 @@ Slice ports
 -----------
 
 ``vdec_slice`` has every pin on its south edge. Its reset input is the top's synchronized core reset, which is
-synchronous to ``core_clk`` at the slice.
+synchronous to ``core_clk`` at the slice. In each cycle that follows an edge at which ``core_rst_n`` is low,
+``credit_header``, ``credit_body``, ``out_avail``, ``out_valid`` and ``cfg_rvalid`` are low and ``out_data`` and
+``cfg_rdata`` are zero.
 
 ============== ===== ===== =====================================================================
 Port           Dir   Width Description

@@ -576,8 +576,10 @@ The reference model (``model/vdec.py``) is bit exact and is the only source of e
 multiply-add is checked against exact rational arithmetic on edge cases and 20,000 random operands, and its
 encoder writes the blocks that the testbench uses. The top testbench drives ``vdec_top`` from its pins,
 written from this specification and the interface document, and compares every attribute beat with the
-model. The same bench tests the slice where it stands, in all eight copies. Its runs are listed in the
-"Runs" section of the Top testbench document:
+model. The same bench tests the slice where it stands, in all eight copies. The slice's outputs under reset
+show at no top pin, so a small bench of the slice's own ports checks them, and the slice's sign-off runs it
+beside the top testbench ("Slice reset bench" in the Top testbench document). The top testbench's runs are
+listed in its "Runs" section:
 
 ================== ==========================================================================
 Run                Covers

@@ -75,3 +75,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# Slice bench on the slice's own ports, which the top's pins do not show
+
+[[extra_bench]]
+top = "slice_reset_tb"
+files = ["tb/slice_reset_tb.sv"]
+plusargs = ["+slice=2", "+slice=5"]
+timescale = "1ns/1ps"

@@ -397,19 +397,16 @@ module vdec_tb;
     descriptors.start_phase(phase);
   endtask
 
-  // Pulse the resets in mask at their minimum lengths. A phase given in next_phase is offered during the
-  // reset, so that its first descriptor meets the first edge after release, and a ring read is injected in the
-  // first ring cycle after the last release.
-  task automatic pulse_resets(input int mask, input int next_phase);
+  // Pulse the resets in mask at their minimum lengths, from the falling core edge at which the task is called.
+  // A phase given in next_phase is offered during the reset, so that its first descriptor meets the first edge
+  // after release.
+  task automatic hold_resets(input int mask, input int next_phase);
     realtime start;
     real core_length;
     real ring_length;
-    int tag;
-    logic [31:0] expected;
     string kind;
     core_length = core_reset_length();
     ring_length = ring_reset_length();
-    @(negedge core_clk);
     start = $realtime;
     case (mask)
       RESET_CORE: kind = $sformatf("core reset for %0.1f ns", core_length);
@@ -452,6 +449,15 @@ module vdec_tb;
       #(start + core_length + 0.001 - $realtime) core_rst_n = 1'b1;
     else
       #(start + ring_length + 0.001 - $realtime) ring_rst_n = 1'b1;
+  endtask
+
+  // Pulse the resets in mask from the next falling core edge, and inject a ring read in the first ring cycle
+  // after the last release
+  task automatic pulse_resets(input int mask, input int next_phase);
+    int tag;
+    logic [31:0] expected;
+    @(negedge core_clk);
+    hold_resets(mask, next_phase);
 
     // Read a register in the first ring cycle after release
     first_access_address = (ring_edge % 2 == 0 || table_count == 0) ? REG_ID :
@@ -773,7 +779,26 @@ module vdec_tb;
       start_phase(5);
       for (int phase = 5; phase_cut(phase); phase++)
         cut_headers(phase);
+      cut_first_header(phase_count - 1, 3);
       finish_phase(phase_count - 1);
+    end
+  endtask
+
+  // Restart a phase by core resets, each cutting it 0 to span cycles after its first header beat is read. That
+  // beat goes to an idle slice, so one of these resets meets the cycle in which the slice's decoder takes it.
+  task automatic cut_first_header(input int phase, input int span);
+    int first;
+    @(negedge core_clk);
+    note($sformatf("[edge %0d] resets: restarting phase %0d for the header cuts", core_edge, phase));
+    hold_resets(RESET_CORE, phase);
+    for (int offset = 0; offset <= span; offset++) begin
+      first = memory.header_beats;
+      while (memory.header_beats == first)
+        @(negedge core_clk);
+      wait_edges(offset);
+      note($sformatf("[edge %0d] resets: cutting phase %0d at offset %0d from its first header beat", core_edge, phase,
+                     offset));
+      hold_resets(RESET_CORE, phase);
     end
   endtask
 
