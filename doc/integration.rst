@@ -270,7 +270,7 @@ routed slice), so the top's timing models, its insertion delay and its figures f
 slices are estimates as well. ``make check-flat-timing`` times the top again with each slice as its netlist and
 parasitics. The port slack rests on neither, since the port paths stay in the top's own logic.
 
-.. |figure_run| replace:: release-1.2
+.. |figure_run| replace:: release-1.3
 .. |core_insertion_SS| replace:: 646.6 ps
 .. |core_insertion_TT| replace:: 489.5 ps
 .. |core_insertion_FF| replace:: 401.0 ps
@@ -298,6 +298,6 @@ parasitics. The port slack rests on neither, since the port paths stay in the to
 .. |slack_ring_scan_hold| replace:: +146.2 ps
 .. |drop_top_VDD| replace:: 1.73%
 .. |drop_top_VSS| replace:: 1.73%
-.. |drop_slice_VDD| replace:: 0.46% (release-1.2)
-.. |drop_slice_VSS| replace:: 0.44% (release-1.2)
+.. |drop_slice_VDD| replace:: 0.46% (release-1.3)
+.. |drop_slice_VSS| replace:: 0.44% (release-1.3)
 .. |power_TT| replace:: 364.9 mW

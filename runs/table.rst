@@ -137,4 +137,8 @@ release-1.2         top, final     +15.6     0         +5.4  0        0   --    
 release-1.2         B top, final   +4.9      0         +5.3  0        0   --         SIGNOFF PASS
 top-b-split-2       ECO, final     +9.6      0         +4.7  --       --  --         clock check passes
 mutants-slice-m2    mutants        --        --        --    --       --  --         M-2 caught
+release-1.3         slice, final   +6.2      0         +8.1  0        0   --         SIGNOFF PASS
+release-1.3         B slice, final +10.5     0         +2.3  0        0   --         SIGNOFF PASS
+release-1.3         top, final     +15.6     0         +5.4  0        0   --         SIGNOFF PASS
+release-1.3         B top, final   +9.6      0         +4.7  0        0   --         SIGNOFF PASS
 =================== ============== ========= ========= ===== ======== === ========== ==================

@@ -1,0 +1,153 @@
+Release 1.3: make signoff from a clean checkout
+===============================================
+
+Release 1.3 is commit 1d0d677. It adds to release 1.2 the split at the end of the global route stage (commit
+4b7ccab, ``runs/top-b-fix.rst``): tree buffers that the stage's own route leaves over 62 ps at SS are fed from
+the level above, with an incremental route and no repair after it. ``make signoff`` ran in a fresh clone of
+that commit, with ``build/`` a link to an empty folder, from 2026-12-27 18:46 UTC (run ``release-1.3``), with
+the thread counts that the flow pins: slices at 8 threads each, tops at 8 (base) and 6 (revision B), sign-off
+at ``-j 4``.
+
+A full disk
+-----------
+
+The first invocation did not finish. Both slices were built and signed off by about 20:17 UTC, and at about 21:27 UTC
+the disk of the machine filled while both tops were in their ECO stages. Revision B's swap stage could not
+write its database (``Error: close for build/vdec_top/b/eco.odb failed: basic_ios::clear: iostream error``)
+and the base top's hold stage could not copy its input (``no space left on device``). Make removed the
+broken targets, and every later step of that invocation failed at once. The folder was filled by databases
+of earlier releases and trials on the same disk, which were then deleted.
+
+At 21:46 UTC a second ``make signoff`` ran in the same checkout and build and ran every step again. The content
+stamps held for every stage that had finished, so the slices and both tops up to their ECO were not rebuilt.
+Revision B's top was rebuilt from its ECO stage, and the base top from its hold stage. Its ECO and swap logs
+read the same as those of the first invocation (revision B: setup +9.6 ps and hold +4.7 ps after the swaps, 8
+cells slowed on port hold paths). The whole release took 248 minutes of wall time, with about 19 minutes lost
+between the failure and the second start. The first invocation's step lines are kept in the run's folder, not
+in the repository.
+
+Steps
+-----
+
+The step lines of the second invocation (``build/make_signoff/``), in the order they ended:
+
+=========================== ======== =========
+Step                        Result   Minutes
+=========================== ======== =========
+shared                      passed   0
+slice-b-build               passed   0
+slice-base-build            passed   0
+xcheck                      passed   0
+slice-base-check-flow       passed   0
+slice-b-check-flow          passed   0
+slice-b-scan-shift          passed   0
+slice-base-scan-shift       passed   0
+slice-base-clock-tree       passed   0
+slice-b-clock-tree          passed   0
+slice-base-cell-mix         passed   0
+slice-b-cell-mix            passed   0
+slice-base-views            passed   0
+slice-b-views               passed   0
+top-base-build              passed   2
+top-b-build                 passed   7
+slice-b-signoff             passed   16
+top-b-check-flow            passed   0
+slice-base-signoff          passed   16
+top-base-check-flow         passed   0
+top-b-clock-tree            passed   2
+top-b-cell-mix              passed   0
+top-base-clock-tree         passed   2
+top-base-cell-mix           passed   0
+top-b-port-slack            passed   1
+top-base-port-slack         passed   1
+top-b-flat-timing           passed   3
+top-base-flat-timing        passed   3
+top-b-views                 passed   3
+top-base-views              passed   3
+top-b-scan-shift            passed   22
+top-base-scan-shift         passed   23
+top-b-signoff               passed   51
+top-base-signoff            passed   51
+compare-pins                passed   0
+=========================== ======== =========
+
+The script's last line: ``make signoff: 0 steps failed, 68 min``.
+
+Verdicts
+--------
+
+Whole sign-off runs (``signoff run signoff/LEVEL.toml -D rev=REV -j 4``), last line of each log:
+
+::
+
+    SIGNOFF PASS vdec_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_slice-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vdec_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+----------
+
+* slice-base: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, views passed.
+* slice-b: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, views passed.
+* top-base: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed, flat-timing passed, views passed.
+* top-b: check-flow passed, clock-tree passed, cell-mix passed, scan-shift passed, port-slack passed, flat-timing passed, views passed.
+
+The pin comparison of the final layouts (``build/make_signoff/compare-pins.log``):
+
+::
+
+    	openroad -no_init -no_splash -exit tests/flow/compare_pins.tcl
+    compare_pins: build/vdec_top/base/final.odb against build/vdec_top/b/final.odb
+    PASS kept_edges: 852 pins, 0 moved 
+    PASS east_order: 65 east pins, same order: 1
+    PASS outline: width 503.10 um to 477.95 um
+    compare_pins: 3 passed, 0 failed
+
+
+``xcheck``, the four-state reset check of the top, passed. ``make views check-views`` built and read back the
+hand-off views of every level and revision: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+the ``func`` and ``shift`` modes, in ``build/LEVEL/REV/views/``.
+
+Slices and base top
+-------------------
+
+The slices and the base top read the same sign-off figures as in release 1.2, and the base top the same own
+clock, port and flat timing figures. Their pictures are byte-identical to release 1.2's.
+
+Revision B's top
+----------------
+
+The split stage before global route fed the same two nets from the level above as in release 1.2 (7 of 13
+loads of ``clknet_2_0_0_clk_strip_bin3_0_out`` and 1 of 7 of ``clknet_1_1_0_u_dealer.data_clk``). The
+global route stage then split one more net at its end (``global_route: 1 clock nets split``). The ECO found
+no tree buffer and no clock net over 62 ps at SS, and one slew pin for its mending stage.
+
+==================================== ===================== =====================
+Figure (check)                       Release 1.2           Release 1.3
+==================================== ===================== =====================
+Flow after the swaps, setup / hold   +6.6 / +5.3 ps        +9.6 / +4.7 ps
+Port hold cells slowed (swap stage)  19, target 16.1 ps    8, target 17.5 ps
+Setup at SS / hold at FF (sign-off)  +4.9 / +5.3 ps        +9.6 / +4.7 ps
+Static drop VDD / VSS (sign-off)     1.83% / 1.82%         1.83% / 1.82%
+Power, workload at TT (sign-off)     365.2 mW              365.2 mW
+Tree-pin slew at TT (own, 60 ps)     62.9 ps, 2 pins over  49.6 ps
+Tree-pin slew at SS (own)            68.4 ps               58.9 ps
+Skew SS/TT/FF (own, 117.6 ps)        59.3/35.8/36.6 ps     61.2/37.4/38.1 ps
+Insertion SS/TT/FF, latest (own)     747.9/551.5/454.7 ps  747.8/551.3/454.7 ps
+Slice pin from the mean at SS (own)  35.0 ps               35.9 ps
+Read data port, setup / hold (own)   +4.9 / +15.0 ps       +14.8 / +15.6 ps
+Flat setup at SS / hold at FF (own)  +12.5 / +5.3 ps       +9.6 / +4.7 ps
+Placed cells (own)                   39,911                39,912
+==================================== ===================== =====================
+
+The sign-off slack and the clock check's slews at TT and SS equal those of trial ``top-b-split-2``, which ran the same stages on release 1.2's tree. The worst
+setup path at SS in sign-off runs from ``u_fetch.gen_slice[5].head_ptr`` to ``u_fetch.sel_addr[17]``
+(+9.6 ps); the worst hold at FF is +4.7 ps.
+
+Not checked
+-----------
+
+The run's sign-off steps use the project's configuration, not ``--release``. Runs of ``signoff run
+--release`` on the release's final databases are recorded below if they ended before this record was
+committed.
