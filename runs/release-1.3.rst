@@ -145,9 +145,20 @@ The sign-off slack and the clock check's slews at TT and SS equal those of trial
 setup path at SS in sign-off runs from ``u_fetch.gen_slice[5].head_ptr`` to ``u_fetch.sel_addr[17]``
 (+9.6 ps); the worst hold at FF is +4.7 ps.
 
-Not checked
------------
+Release bars
+------------
 
-The run's sign-off steps use the project's configuration, not ``--release``. Runs of ``signoff run
---release`` on the release's final databases are recorded below if they ended before this record was
-committed.
+The run's sign-off steps use the project's configuration without ``--release``. Once the run had ended,
+``signoff run signoff/LEVEL.toml -D rev=REV -j 4 --release`` ran on the release's final databases, all four
+side by side from 22:56 to 23:52 UTC, in a clone of commit 5e08fdb with ``signoff/pending`` removed (the
+sign-off configuration, benches and pending list of the commit that records this release). Last lines:
+
+::
+
+    SIGNOFF PASS vdec_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_slice-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vdec_top-b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A release run counts no extra bench, so the slice's mutant M-2 survives there (``survivor 108 (control)``),
+and the slices pass the mutant bars with 19 of 20 control mutants, as in the release's own sign-off runs.
