@@ -80,6 +80,6 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 
 [[extra_bench]]
 top = "slice_reset_tb"
-files = ["tb/slice_reset_tb.sv"]
+files = ["tb/bench_pkg.sv", "tb/slice_reset_tb.sv"]
 plusargs = ["+slice=2", "+slice=5"]
 timescale = "1ns/1ps"

@@ -1,6 +1,8 @@
 // Slice reset testbench
 
 module slice_reset_tb;
+  import bench_pkg::random_next;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -84,18 +86,12 @@ module slice_reset_tb;
     end
   end
 
-  // Draw from a xorshift64 generator
+  // Random beats
   logic [63:0] random_state;
 
-  function automatic logic [63:0] random_next();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state;
-  endfunction
-
   function automatic logic [255:0] random_beat();
-    return {random_next(), random_next(), random_next(), random_next()};
+    return {random_next(random_state), random_next(random_state), random_next(random_state),
+            random_next(random_state)};
   endfunction
 
   // Header with delta widths 0, 4, 10 and 32, previous-value predictor and zero seed
@@ -246,9 +242,10 @@ module slice_reset_tb;
         4: drive_beat(1'b1, 2'd1, slice_id, header(5, 1, 8, 1));
         5: drive_beat(1'b1, 2'd0, slice_id, body_b0);
         default: begin
-          other = (slice_id + 1 + int'(random_next() % 7)) % 8;
-          if (random_next() % 2 == 0)
-            drive_beat(1'b1, (random_next() % 3 == 0) ? 2'd3 : 2'(random_next() % 2), other, random_beat());
+          other = (slice_id + 1 + int'(random_next(random_state) % 7)) % 8;
+          if (random_next(random_state) % 2 == 0)
+            drive_beat(1'b1, (random_next(random_state) % 3 == 0) ? 2'd3 : 2'(random_next(random_state) % 2), other,
+                       random_beat());
           else
             drive_beat(1'b0, 2'd0, 0, '0);
         end
