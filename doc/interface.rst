@@ -24,7 +24,7 @@ scan_en        in    1     Scan shift enable. Also opens every clock gate. Both 
 scan_in        in    5     Chain inputs. Bits 3 to 0 are ``core_clk`` chains, bit 4 is the ``ring_clk`` chain.
 scan_out       out   5     Chain outputs, numbered as ``scan_in``
 status_busy    out   1     A descriptor or block is in flight (registered, ``core_clk``)
-status_error   out   1     Any bit of the ERROR register is set (registered, ``core_clk``)
+status_error   out   1     Any bit of ERROR that ERROR_MASK enables is set (registered, ``core_clk``)
 ============== ===== ===== =====================================================================
 
 Descriptor port
@@ -197,12 +197,32 @@ Number    Name        Access Description
 0x0004    SCALE       RW     Scale staging register
 0x0005    BIAS        RW     Bias staging register
 0x0006    TABLE_WRITE WO     Writes {BIAS, SCALE} to entry data[6:0] of every slice's table. Reads return 0.
+0x0007    ERROR_MASK  RW     Bit i enables ERROR bit i onto ``status_error``. Bits 31 to 4 read 0 and ignore
+                             writes. Reset value 0xF.
 0x1000 +  TABLE       RO     Table of slice s, entry e, scale (h = 0) or bias (h = 1), at 0x1000 + 256 s + 2 e + h,
                              for s below ``N_SLICE``
 ========= =========== ====== =====================================================================
 
 A write to a read-only register is ignored and answered with status 0. Every register is reset by the core
-reset, and the tables are not reset.
+reset, and the tables are not reset. The first register number that does not exist below 0x1000 is 0x0008.
+
+ERROR_MASK is added by the error mask ECO, which release 1.4's databases carry (see the integration notes).
+The RTL in ``rtl/`` is release 1.3's, in which 0x0007 does not exist and ``status_error`` is the OR of every
+ERROR bit.
+
+Error status timing
+~~~~~~~~~~~~~~~~~~~
+
+The ring node hands each started access to the register block as a one-cycle request on ``core_clk``. No port
+shows that cycle, since the ring crosses clocks. Let edge n be the ``core_clk`` edge at which the register block
+samples the request (the request is high in the cycle that ends with edge n). At edge n, ERROR and ERROR_MASK
+take their new values, and ``status_error`` after edge n is the OR over i of ERROR[i] AND ERROR_MASK[i], both
+taken as the values that they get at edge n. A mask write therefore shows at ``status_error`` one edge after the
+request, and an error that a source signals in the same cycle counts at the same edge. ``status_error`` is 0
+after reset.
+
+An error that the decoder signals in the cycle that ends with edge n sets its ERROR bit at edge n, whether or
+not the bit is masked, and a masked bit never raises ``status_error``.
 
 Where requests meet
 -------------------
@@ -227,4 +247,9 @@ Attribute backpressure while the merge switches          No beat is lost or repe
 slices                                                   flight, and the next block follows without an idle cycle once
                                                          ``attr_ready`` returns.
 Descriptor on the same edge as core reset release        Not accepted: ``desc_ready`` rises one cycle after release at the earliest.
+ERROR_MASK write against a new error in the same cycle   Both count at once. ``status_error`` after that edge is the OR of
+                                                         the new ERROR bits with the new mask.
+ERROR write-1-clear against a new error of the same bit  The new error wins and the bit stays set, masked or not.
+Write-1-clear of a masked ERROR bit                      The bit is cleared. ``status_error`` does not change on its account.
+Error of a masked source                                 ERROR records it. ``status_error`` stays as the other bits make it.
 ======================================================== ====================================================================
