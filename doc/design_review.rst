@@ -6,7 +6,8 @@ it. Each fault below was shown with a failing case and fixed in the plan. The la
 (``+test=NAME`` of the top testbench) or the flow run that covers the fix. A second reading of the plan added
 the cases R-1 to R-3. The rows M-1 and M-2 are mutants of the RTL that survived the mutant check. M-1 still
 survives, because no stimulus within the specification reaches it. M-2 shows at no top pin and is caught by a
-bench of the slice's own ports.
+bench of the slice's own ports. The rows E-1 to E-5 were found in the error mask ECO, which adds ERROR_MASK to
+the routed tops after release 1.3, before its scripts were written.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,44 @@ bench of the slice's own ports.
        run ``mutants-slice-m2`` (30 of 30 and 20 of 20). Sign-off counts no extra bench at a release, where
        the mutant still survives (19 of 20). ``resets`` also cuts its last phase at its first header beat,
        so the top meets a header taken in the cycle before a core reset.
+   * - E-1
+     - The error mask ECO on a routed top: routing only the touched nets stopped on DRT-1231 in every earlier
+       trial on the routed tops, and the mending stage rips up every net and moves cells by half a micron,
+       which the frozen placement of the ECO forbids.
+     - high
+     - The ECO routes only the nets that it touched (``flow/eco_route.tcl``), after the incremental route
+       was proved on copies of both final tops. It runs neither the full rip-up nor the cell moves.
+     - Sign-off's ``frozen`` check of ``signoff/vdec_top_eco.toml`` (cells moved 0) and its routing and DRC
+       checks, in both revisions.
+   * - E-2
+     - The stages and checks write fixed names under ``build/vdec_top/REV``, so an ECO there would overwrite
+       the released database, rebuild it on the next make, and let ``frozen`` compare the ECO with itself.
+     - high
+     - The ECO of each revision has its own folder, ``build/vdec_top/REV-eco``, whose start is a copy of the
+       released final database. The own checks and the views take the folder as a setting.
+     - ``make signoff``: the release's levels are rebuilt and signed off with their own configurations
+       beside the ECO.
+   * - E-3
+     - "The OR of ERROR and ERROR_MASK", read literally, gives ``status_error`` = 1 after reset.
+     - high
+     - ``status_error`` is the OR over i of ERROR[i] AND ERROR_MASK[i], and 0 after reset ("Error status
+       timing" in the interface document).
+     - ``regs_mask_tb`` and the property ``regs_mask.sby`` on the patched register block, and the top
+       testbench's ``error_mask`` run.
+   * - E-4
+     - A patch that takes the stored mask is one cycle late, and no port shows it, so the top testbench and
+       both equivalence checks would pass a wrong ECO.
+     - high
+     - A unit bench and a formal property on the register block check ``status_error`` at the request's own
+       edge.
+     - ``eco/error_mask/run_regs_tb.sh`` and ``run_regs_formal.sh`` pass on the patch and fail on
+       ``stored_mask.patch``, which takes the stored mask.
+   * - E-5
+     - A ``core_clk`` flop in chain 4 fails scan shift, a flop behind a clock gate loads late, no stage adds
+       hold delay cells, the release testbench probes 0x0007 as missing, and the four-state check compiles
+       ``rtl/`` only.
+     - low
+     - The mask flops join the nearest chain of 0 to 3 and the nearest ungated ``core_clk`` leaf with room
+       for them, the ECO pads new paths under its hold target with delay cells, the patched testbench probes
+       0x0008, and the four-state check runs on the patched copy.
+     - Scan shift on the ECO's databases, the own clock tree check, and ``make eco-xcheck``.

@@ -217,12 +217,13 @@ The ring node hands each started access to the register block as a one-cycle req
 shows that cycle, since the ring crosses clocks. Let edge n be the ``core_clk`` edge at which the register block
 samples the request (the request is high in the cycle that ends with edge n). At edge n, ERROR and ERROR_MASK
 take their new values, and ``status_error`` after edge n is the OR over i of ERROR[i] AND ERROR_MASK[i], both
-taken as the values that they get at edge n. A mask write therefore shows at ``status_error`` one edge after the
-request, and an error that a source signals in the same cycle counts at the same edge. ``status_error`` is 0
-after reset.
+taken as the values that they get at edge n. A mask write therefore shows at ``status_error`` at edge n, the
+edge that samples the request, and an error that a source signals in the same cycle counts at the same edge.
+``status_error`` is 0 after reset.
 
-An error that the decoder signals in the cycle that ends with edge n sets its ERROR bit at edge n, whether or
-not the bit is masked, and a masked bit never raises ``status_error``.
+An error that a source (descriptor, header, AXI or RLAST) signals in the cycle that ends with edge n sets its
+ERROR bit at edge n, whether or not the bit is masked, and a masked bit never raises ``status_error``. ERROR_MASK
+is reset by the core reset only, so a ring reset leaves it as it is.
 
 Where requests meet
 -------------------
