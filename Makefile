@@ -18,6 +18,10 @@ SYNTH_DIR := build/$(LEVEL)/synth
 BUILD_DIR := build/$(LEVEL)/$(REV)
 SLICE_DIR := build/vdec_slice/$(REV)
 
+# Folder of the final database that the checks and views read
+# An ECO's folder (build/vdec_top/REV-eco) is checked with CHECK_DIR set to it.
+CHECK_DIR ?= $(BUILD_DIR)
+
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 PYTHON ?= python3
@@ -40,7 +44,7 @@ CTS_SCRIPT := flow/top_clock.tcl
 FINISH_SCRIPT := flow/top_finish.tcl
 endif
 
-.PHONY: eco-hold signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
+.PHONY: eco-hold signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice function-eco all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
 
 all: place
 
@@ -175,22 +179,22 @@ CLOCK_TREE_BLOCK := BLOCK_CLOCK_LOG=$(SLICE_DIR)/clock_tree.log
 else
 CLOCK_TREE_LIMITS ?= 30 250 60 40
 endif
-check-clock-tree: $(BUILD_DIR)/final.gds
-	LEVEL=$(LEVEL) REV=$(REV) $(CLOCK_TREE_BLOCK) tests/signoff/clock_tree.sh $(BUILD_DIR)/final.odb $(CLOCK_TREE_LIMITS) \
-		2>&1 | tee $(BUILD_DIR)/clock_tree.log
+check-clock-tree: $(CHECK_DIR)/final.gds
+	LEVEL=$(LEVEL) REV=$(REV) $(CLOCK_TREE_BLOCK) tests/signoff/clock_tree.sh $(CHECK_DIR)/final.odb $(CLOCK_TREE_LIMITS) \
+		2>&1 | tee $(CHECK_DIR)/clock_tree.log
 
 # Worst slack of each port interface of the final top: setup at SS, hold at FF
-check-port-slack: $(BUILD_DIR)/final.gds
-	REV=$(REV) tests/signoff/port_slack.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef 2>&1 | tee $(BUILD_DIR)/port_slack.log
+check-port-slack: $(CHECK_DIR)/final.gds
+	REV=$(REV) tests/signoff/port_slack.sh $(CHECK_DIR)/final.odb $(CHECK_DIR)/final.spef 2>&1 | tee $(CHECK_DIR)/port_slack.log
 
 # Scan shift through every chain of the final netlist
 # The top's core_clk chains run on through the slices, so the top also reads the slice's netlist and chains.
 ifeq ($(LEVEL),vdec_top)
 SCAN_SHIFT_SLICE := $(SLICE_DIR)/final.v $(SLICE_DIR)/scan_chains.txt
 endif
-check-scan-shift: $(BUILD_DIR)/final.gds
-	tests/signoff/scan_shift.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift \
-		$(SCAN_SHIFT_SLICE) 2>&1 | tee $(BUILD_DIR)/scan_shift.log
+check-scan-shift: $(CHECK_DIR)/final.gds
+	tests/signoff/scan_shift.sh $(CHECK_DIR)/final.v $(CHECK_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift \
+		$(SCAN_SHIFT_SLICE) 2>&1 | tee $(CHECK_DIR)/scan_shift.log
 
 # Threshold mix of a final level, at most 35% SLVT cells; the slice's utilization limit is 55%
 # The top has no utilization target of its own, so its limit is the whole core.
@@ -200,12 +204,14 @@ else
 UTILIZATION_LIMIT ?= 55
 endif
 check-cell-mix:
-	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/final.odb UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
-		SLVT_LIMIT=35 $(OPENROAD) tests/signoff/cell_mix.tcl 2>&1 | tee $(BUILD_DIR)/cell_mix.log
+	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(CHECK_DIR) DATABASE=$(CHECK_DIR)/final.odb UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+		SLVT_LIMIT=35 $(OPENROAD) tests/signoff/cell_mix.tcl 2>&1 | tee $(CHECK_DIR)/cell_mix.log
 
 # Flat timing of the final top with every slice as its netlist and parasitics, against the top's own timing
+# It reads the top at any LEVEL, so the folder setting counts only at LEVEL=vdec_top.
+FLAT_TIMING_DIR := $(if $(filter vdec_top,$(LEVEL)),$(CHECK_DIR),build/vdec_top/$(REV))
 check-flat-timing:
-	tests/signoff/flat_timing.sh build/vdec_top/$(REV) build/vdec_slice/$(REV) 2>&1 | tee build/vdec_top/$(REV)/flat_timing.log
+	tests/signoff/flat_timing.sh $(FLAT_TIMING_DIR) build/vdec_slice/$(REV) 2>&1 | tee $(FLAT_TIMING_DIR)/flat_timing.log
 
 # Slice abstracts for the top, one corner a session
 # They come from the routed slice once it exists, else from the placed one. ABSTRACT_SOURCE=placed
@@ -230,6 +236,7 @@ $(SLICE_DIR)/abstract/vdec_slice.lef $(SLICE_DIR)/abstract/vdec_slice_slow.lib: 
 endif
 
 include flow/views.mk
+include flow/eco.mk
 
 # Layout picture of a stage
 image:
@@ -269,9 +276,10 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	MAKE="$(MAKE)" REVISIONS="$(REVISIONS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/make_signoff.sh
 
-# Test command of the README: model tests, function checks of both levels, the slice flow and early runs
-ci: test-model function-top function-slice ci-flow
-	@echo "ci: 4 passed, 0 failed"
+# Test command of the README: model tests, function checks of both levels and of the ECO, the slice flow and
+# early runs
+ci: test-model function-top function-slice function-eco ci-flow
+	@echo "ci: 5 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -282,6 +290,9 @@ function-top:
 function-slice:
 	signoff run signoff/vdec_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/vdec_slice.function
 
+function-eco: eco-unit eco-formal eco-xcheck
+	signoff run signoff/vdec_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/vdec_top_eco.function
+
 # Four-state reset check of the top in Icarus
 xcheck:
 	bash tests/top/run_xcheck.sh
@@ -291,8 +302,11 @@ equiv-fetch:
 	bash tests/fetch/run_equiv.sh
 
 # Pins of revision B against the base revision
+# The ECO's tops are compared with PINS_BASE_DIR and PINS_NEW_DIR set to their folders.
+PINS_BASE_DIR ?= build/vdec_top/base
+PINS_NEW_DIR ?= build/vdec_top/b
 compare-pins:
-	BASE_ODB=build/vdec_top/base/$(or $(STAGE),floorplan).odb NEW_ODB=build/vdec_top/b/$(or $(STAGE),floorplan).odb \
+	BASE_ODB=$(PINS_BASE_DIR)/$(or $(STAGE),floorplan).odb NEW_ODB=$(PINS_NEW_DIR)/$(or $(STAGE),floorplan).odb \
 		$(OPENROAD) tests/flow/compare_pins.tcl
 
 clean-level:
