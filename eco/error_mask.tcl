@@ -447,18 +447,29 @@ for {set bit 0} {$bit < 4} {incr bit} {
 for {set bit 0} {$bit < 2} {incr bit} {
     lappend ends [[register "reg_status\\\\\\\[$bit\\\\\\\]\\\$_\\w+"] getName]/D
 }
+# Take each pin by itself, since a list of names would escape their brackets again
+set end_pins {}
+array set end_names {}
+foreach name $ends {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+        error "eco_mask: endpoint $name not found"
+    }
+    lappend end_pins $pin
+    set end_names([get_full_name $pin]) $name
+}
 set padded 0
 for {set round 1} {$round <= $max_hold_cells} {incr round} {
-    set paths [find_timing_paths -path_delay min -to [get_pins $ends] -group_path_count 100 -endpoint_path_count 1 \
+    set paths [find_timing_paths -path_delay min -to $end_pins -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $hold_target]
     if {![llength $paths]} {
         break
     }
     foreach path $paths {
-        set pin [get_full_name [get_property $path endpoint]]
+        set pin $end_names([get_full_name [get_property $path endpoint]])
         puts [format "eco_mask: hold %.1f ps at %s, delay cell added" [get_property $path slack] $pin]
         incr padded
-        insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] \
+        insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_property $path endpoint] \
             -buffer_name eco_mask_hold_$padded -net_name eco_mask_hold_net_$padded
         # insert_buffer appends a number to the name, so the cell is found from its load
         set load [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
@@ -471,9 +482,9 @@ for {set round 1} {$round <= $max_hold_cells} {incr round} {
     estimate_parasitics -placement
 }
 puts "eco_mask: $padded hold delay cells added"
-report_checks -path_delay min -to [get_pins $ends] -group_path_count 5 -format full_clock_expanded -digits 1 \
+report_checks -path_delay min -to $end_pins -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 \
     > $out_dir/eco_mask.hold.txt
-report_checks -path_delay max -to [get_pins $ends] -group_path_count 5 -format full_clock_expanded -digits 1 \
+report_checks -path_delay max -to $end_pins -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -digits 1 \
     > $out_dir/eco_mask.setup.txt
 
 # Check that no existing cell moved
