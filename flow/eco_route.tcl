@@ -313,7 +313,7 @@ puts "eco_route: every ripped net has guides, $guides_changed of [llength $sampl
 set started [clock seconds]
 set route_log $out_dir/eco_route_drt_$attempt.log
 set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $out_dir/eco_route_drc.rpt \
+    tee -file $route_log [list detailed_route -output_drc $out_dir/eco_route_drc.rpt -drc_report_iter_step 1 \
         -droute_end_iter $route_iterations -verbose 1]
 } message]
 puts "eco_route: detailed route took [expr {([clock seconds] - $started) / 60}] min"
