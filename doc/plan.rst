@@ -409,8 +409,9 @@ Floorplan
 Slice
 ~~~~~
 
-The slice core holds its cells, taps and seven RAMs at 50% utilization. The outline was set at RTL freeze
-from the routed frozen netlist (run ``slice-base-make-2``), in which cells, taps and RAMs cover 5,966 um2:
+The slice core is sized for its cells, taps and seven RAMs at 50% utilization. The outline was set at RTL
+freeze from the routed frozen netlist (run ``slice-base-make-2``), in which cells, taps and RAMs cover
+5,966 um2:
 
 ================================================== ===========
 Item                                               Size
@@ -422,6 +423,9 @@ Core width (2,104 sites of 0.054 um)               113.616 um
 Die with 1.08 um on every side                     115.776 x 107.19 um
 Die area (goal at most 12,450 um2)                 12,410 um2
 ================================================== ===========
+
+Release 1.3's routed slice holds 6,126 um2 of cells, taps and RAMs in this core, which fills 51.3% of it (run
+``release-1.3-memory``).
 
 An earlier core of 124.2 um came from the trial netlist with an allowance of 15% for the tree and repair,
 which the routed slice did not need (it filled 46.1% of that core).

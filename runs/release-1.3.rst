@@ -162,3 +162,60 @@ sign-off configuration, benches and pending list of the commit that records this
 
 A release run counts no extra bench, so the slice's mutant M-2 survives there (``survivor 108 (control)``),
 and the slices pass the mutant bars with 19 of 20 control mutants, as in the release's own sign-off runs.
+
+Recorded figures
+----------------
+
+Neither the release's sign-off runs nor its release-bar runs were recorded, so ``runs/signoff.csv`` still held
+the rows of ``slice-base-make-8``, ``slice-b-make-10``, ``top-base-make-5`` and ``top-b-make-4``. The release's
+four final databases were then signed off again with ``--record``, one at a time, with the configuration,
+benches and pending list of commit 645b291:
+
+::
+
+    signoff run signoff/LEVEL.toml -D rev=REV -j 4 --record --out build/signoff/LEVEL-REV
+
+The runs are ``release-1.3-vdec_slice-base``, ``release-1.3-vdec_slice-b``, ``release-1.3-vdec_top-base`` and
+``release-1.3-vdec_top-b``. The tool names each row of the file by the configuration's name
+(``vdec_slice-base`` and so on), not by the run. A recording run writes its figures rather than comparing
+them, so ``record`` reads N/A and each level counts one check fewer than in the release. Last lines:
+
+::
+
+    SIGNOFF PASS vdec_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_slice-b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Revision B's top (``release-1.3-vdec_top-b``) started at 09:09 UTC, after the base top's run, and had not ended
+when this record was written, so its rows in the file are still those of ``top-b-make-4``.
+
+A top's run reads its slice's run from ``build/signoff/vdec_slice-REV``: the ``levels`` check needs that run
+to have passed on the same GDS, and each slice counts with the power of its own run. A first run of the base
+top, started before the slices', failed ``levels`` (``no run of its own has judged this GDS``) and recorded
+10.4 mW of power, the top's own cells without the slices. It was run again once both slices had passed.
+
+The recorded figures against the rows they replace (only the figures that changed):
+
+==================== ================= ===================== ===================
+Level                Figure            Earlier row           Release 1.3
+==================== ================= ===================== ===================
+``vdec_slice-base``  setup at SS       +12.5 ps (make-8)     +6.2 ps
+``vdec_slice-base``  hold at FF        +8.0 ps               +8.1 ps
+``vdec_slice-base``  power             44.35 mW              44.32 mW
+``vdec_slice-base``  cell area         2,966.2 um2           2,940.8 um2
+``vdec_slice-base``  wire length       155,966 um            154,022 um
+``vdec_slice-b``     hold at FF        +2.8 ps (make-10)     +2.3 ps
+``vdec_slice-b``     power             44.32 mW              44.32 mW
+``vdec_top-base``    setup at SS       +24.6 ps (make-5)     +15.6 ps
+``vdec_top-base``    hold at FF        +5.2 ps               +5.4 ps
+``vdec_top-base``    power             365.2 mW              364.9 mW
+``vdec_top-base``    cell area         5,140.2 um2           5,185.4 um2
+``vdec_top-base``    wire length       841,755 um            847,887 um
+==================== ================= ===================== ===================
+
+The slack and power equal the release's own sign-off figures above. The base slice's row came from
+``slice-base-make-8``, the layout before the slice was rebuilt in ``slice-base-make-9``, which is why its setup
+falls by 6.3 ps. Every change lies inside the 2% that ``record`` allows, which is why the release's runs passed
+that check against the old rows.
+
+The peak memory and wall time of each recorded run are in ``runs/release-1.3-memory.rst``.

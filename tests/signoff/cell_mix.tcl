@@ -41,6 +41,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($micron * $micron)}]
 set utilization [expr {100.0 * $area / $core_area}]
 set share [expr {100.0 * $slvt / $cells}]
 puts [format "FIGURE utilization_pct %.1f (cells, taps and RAMs over %.0f um2, %d fill cells left out)" $utilization $core_area $fill]
+puts [format "FIGURE placed_area_um2 %.1f (cells, taps and RAMs)" $area]
 puts [format "FIGURE slvt_share_pct %.1f (%d of %d cells)" $share $slvt $cells]
 
 set failed 0

@@ -29,6 +29,13 @@ DUT_PORTS = {
 # Cycles checked at the end of the shift, with every flop's place
 PLACE_CYCLES = 16
 
+# Shift clocks of each level
+CLOCKS = {"vdec_slice": ["core_clk"], "vdec_top": ["core_clk", "ring_clk"]}
+
+# Period and first rising edge (ns) of each clock in the bench
+# The core clock rises on whole nanoseconds and the ring clock on half ones, so their edges never meet.
+CLOCK_TIMES = {"core_clk": (10, 5), "ring_clk": (13, 2.5)}
+
 
 def read_chains(path):
     chains = []
@@ -37,9 +44,11 @@ def read_chains(path):
             if line.startswith("chain "):
                 fields = line.split()
                 record = dict(zip(fields[0::2], fields[1::2]))
-                chains.append({"index": int(record["chain"]), "input": record["in"], "output": record["out"],
-                               "length": int(record["length"]), "inversions": int(record["inversions"]),
-                               "flops": []})
+                if "clock" not in record:
+                    sys.exit("scan_shift: chain %s of %s names no clock" % (record["chain"], path))
+                chains.append({"index": int(record["chain"]), "clock": record["clock"], "input": record["in"],
+                               "output": record["out"], "length": int(record["length"]),
+                               "inversions": int(record["inversions"]), "flops": []})
             elif line.strip():
                 if not chains:
                     sys.exit("scan_shift: %s lists a flop before its first chain" % path)
@@ -125,6 +134,9 @@ def add_slices(top_chains, slice_file, top_netlist):
             if bit not in by_output:
                 sys.exit("scan_shift: %s has no chain to scan_out[%d]" % (slice_file, bit))
             inner = by_output[bit]
+            if inner["clock"] != chain["clock"]:
+                sys.exit("scan_shift: chain %d on %s runs through slice chain %d on %s"
+                         % (chain["index"], chain["clock"], inner["index"], inner["clock"]))
             places = [(escaped(instances[number]) + "." + escaped(flop),
                        "%s/%s" % (instances[number], plain(flop))) for flop in inner["flops"]] + places
             used.append((number, bit))
@@ -162,77 +174,98 @@ def main():
         inner_chains = add_slices(chains, arguments.slice_chains, arguments.netlist)
         check_complete(arguments.slice_netlist, [flop for chain in inner_chains for flop in chain["flops"]])
     ports = max(bit_of(chain[end])[1] for chain in chains for end in ("input", "output")) + 1
+    for chain in chains:
+        if chain["clock"] not in CLOCKS[level]:
+            sys.exit("scan_shift: chain %d is on %s, which is no clock of %s"
+                     % (chain["index"], chain["clock"], level))
 
-    # Shift the longest chain's length plus the checked cycles. Every flop is compared with the bit that it
-    # must hold in each of the last cycles, and each output from the first bit that has passed its whole
-    # chain on, so a cut, a swap, a missing or an extra stage fails without a second pass of the pattern.
-    longest = max(chain["length"] for chain in chains)
-    cycles = longest + PLACE_CYCLES
+    # Shift each clock's chains for the longest one's length plus the checked cycles. Every flop is compared
+    # with the bit that it must hold in each of the last cycles, and each output from the first bit that has
+    # passed its whole chain on, so a cut, a swap, a missing or an extra stage fails without a second pass.
+    domains = []
+    for clock in CLOCKS[level]:
+        members = [chain for chain in chains if chain["clock"] == clock]
+        cycles = max([chain["length"] for chain in members], default=0) + PLACE_CYCLES
+        domains.append((clock, members, cycles))
+    cycles_of = {clock: cycles for clock, _, cycles in domains}
     rng = random.Random(arguments.seed)
     lines = []
     emit = lines.append
 
     emit("`timescale 1ns/1ps")
     emit("module scan_shift_tb;")
-    emit("  reg core_clk = 0;")
-    if level == "vdec_top":
-        emit("  reg ring_clk = 0;")
+    for clock, _, _ in domains:
+        emit("  reg %s = 0;" % clock)
+        emit("  reg %s_done = 0;" % clock)
+        emit("  integer %s_cycle;" % clock)
     emit("  reg [%d:0] scan_in = 0;" % (ports - 1))
     emit("  wire [%d:0] scan_out;" % (ports - 1))
     emit("  integer errors = 0;")
-    emit("  integer cycle;")
     for chain in chains:
-        emit("  reg [%d:0] pattern_%d = %d'h%x;" % (cycles - 1, chain["index"], cycles, rng.getrandbits(cycles)))
+        width = cycles_of[chain["clock"]]
+        emit("  reg [%d:0] pattern_%d = %d'h%x;" % (width - 1, chain["index"], width, rng.getrandbits(width)))
     emit("  %s dut (" % level)
     lines.extend(DUT_PORTS[level])
-    emit("  always #5 core_clk = !core_clk;")
     emit("")
 
-    # Raise ring_clk 2 ns before core_clk, so each shift cycle has one edge of each clock after scan_in changes
-    if level == "vdec_top":
+    # Run the clocks at different periods, with no two edges at the same time
+    # A flop on the other clock then takes one bit too many or too few in some cycle of its chain.
+    for clock, _, _ in domains:
+        period, first_rise = CLOCK_TIMES[clock]
         emit("  initial begin")
-        emit("    #3 ring_clk = 1;")
-        emit("    forever #5 ring_clk = !ring_clk;")
+        emit("    #%s %s = 1;" % (first_rise, clock))
+        emit("    forever #%s %s = !%s;" % (period / 2, clock, clock))
+        emit("  end")
+    emit("")
+
+    for clock, members, cycles in domains:
+        # Check each flop against its place in the chain description, after a given cycle of its clock
+        emit("  task check_places_%s(input integer last);" % clock)
+        emit("    begin")
+        for chain in members:
+            for place, (path, name) in enumerate(chain["places"]):
+                emit("      if (dut.%s.QN !== !(pattern_%d[last - %d] ^ 1'b%d)) begin errors = errors + 1; "
+                     "if (errors <= 10) $display(\"FAIL chain %d place %d after cycle %%0d: %s\", last); end"
+                     % (path, chain["index"], place, place % 2, chain["index"], place, name))
+        emit("    end")
+        emit("  endtask")
+        emit("")
+
+        # Shift a random pattern through the clock's chains on its own edges, compare each output once the
+        # chain is full, and check every flop's place in the last cycles, so two swapped flops cannot match
+        emit("  initial begin")
+        emit("    for (%s_cycle = 0; %s_cycle < %d; %s_cycle = %s_cycle + 1) begin"
+             % (clock, clock, cycles, clock, clock))
+        for chain in members:
+            emit("      scan_in[%d] = pattern_%d[%s_cycle];" % (bit_of(chain["input"])[1], chain["index"], clock))
+        emit("      @(posedge %s);" % clock)
+        emit("      #1;")
+        for chain in members:
+            _, bit = bit_of(chain["output"])
+            length = chain["length"]
+            emit("      if (%s_cycle >= %d && scan_out[%d] !== (pattern_%d[%s_cycle - %d] ^ 1'b%d)) begin"
+                 % (clock, length - 1, bit, chain["index"], clock, length - 1, chain["inversions"]))
+            emit("        errors = errors + 1;")
+            emit("        if (errors <= 10) $display(\"FAIL chain %d: scan_out at cycle %%0d is %%b\", %s_cycle, "
+                 "scan_out[%d]);" % (chain["index"], clock, bit))
+            emit("      end")
+        emit("      if (%s_cycle >= %d) check_places_%s(%s_cycle);" % (clock, cycles - PLACE_CYCLES, clock, clock))
+        emit("      if (%s_cycle %% 1000 == 999) begin" % clock)
+        emit("        $display(\"scan_shift: %s cycle %%0d of %d, %%0d mismatches\", %s_cycle + 1, errors);"
+             % (clock, cycles, clock))
+        emit("        $fflush;")
+        emit("      end")
+        emit("    end")
+        emit("    %s_done = 1;" % clock)
         emit("  end")
         emit("")
 
-    # Check each flop against its place in the chain description, after a given shift cycle
-    emit("  task check_places(input integer last);")
-    emit("    begin")
-    for chain in chains:
-        for place, (path, name) in enumerate(chain["places"]):
-            emit("      if (dut.%s.QN !== !(pattern_%d[last - %d] ^ 1'b%d)) begin errors = errors + 1; "
-                 "if (errors <= 10) $display(\"FAIL chain %d place %d after cycle %%0d: %s\", last); end"
-                 % (path, chain["index"], place, place % 2, chain["index"], place, name))
-    emit("    end")
-    emit("  endtask")
-    emit("")
-
-    # Shift a random pattern through every chain, compare each output once the chain is full, and check
-    # every flop's place in the last cycles, so that two swapped flops cannot match by chance
+    # Finish once every clock's chains are through
+    shifted = " and ".join("%d cycles of %s" % (cycles, clock) for clock, _, cycles in domains)
     emit("  initial begin")
-    emit("    for (cycle = 0; cycle < %d; cycle = cycle + 1) begin" % cycles)
-    for chain in chains:
-        emit("      scan_in[%d] = pattern_%d[cycle];" % (bit_of(chain["input"])[1], chain["index"]))
-    emit("      @(posedge core_clk);")
-    emit("      #1;")
-    for chain in chains:
-        _, bit = bit_of(chain["output"])
-        length = chain["length"]
-        emit("      if (cycle >= %d && scan_out[%d] !== (pattern_%d[cycle - %d] ^ 1'b%d)) begin"
-             % (length - 1, bit, chain["index"], length - 1, chain["inversions"]))
-        emit("        errors = errors + 1;")
-        emit("        if (errors <= 10) $display(\"FAIL chain %d: scan_out at cycle %%0d is %%b\", cycle, scan_out[%d]);"
-             % (chain["index"], bit))
-        emit("      end")
-    emit("      if (cycle >= %d) check_places(cycle);" % (cycles - PLACE_CYCLES))
-    emit("      if (cycle % 1000 == 999) begin")
-    emit("        $display(\"scan_shift: cycle %%0d of %d, %%0d mismatches\", cycle + 1, errors);" % cycles)
-    emit("        $fflush;")
-    emit("      end")
-    emit("    end")
-    emit("    $display(\"scan_shift: %d cycles shifted, every flop's place checked in the last %d\");"
-         % (cycles, PLACE_CYCLES))
+    emit("    wait (%s);" % " && ".join("%s_done" % clock for clock, _, _ in domains))
+    emit("    $display(\"scan_shift: %s shifted, every flop's place checked in the last %d\");"
+         % (shifted, PLACE_CYCLES))
     emit("    if (errors) begin")
     emit("      $display(\"scan_shift: FAIL, %0d mismatches\", errors);")
     emit("      $fatal(1);")
@@ -245,7 +278,7 @@ def main():
 
     with open(arguments.bench, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("scan_shift: wrote %s, %s, %d chains, %d cycles" % (arguments.bench, level, len(chains), cycles))
+    print("scan_shift: wrote %s, %s, %d chains, %s" % (arguments.bench, level, len(chains), shifted))
 
 
 if __name__ == "__main__":
