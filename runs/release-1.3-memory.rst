@@ -40,7 +40,8 @@ the base top reached 13,922 MB at 503 s. Its first run, which ran before the sli
 checks on the same four cores (84 minutes in all), peaked higher, 18,352 MB at 413 s, since the sign-off runs
 its checks side by side and which of them overlap depends on how fast each one goes. Revision B's top reached
 14,448 MB in the first 160 s of a run that was stopped after 3 minutes (marked "s", it had started ahead of
-its slice). Its recorded run started at 09:09 UTC and is not in the table. A slice's sign-off peaks in its
+its slice). Its recorded run from 09:09 UTC passed, but its sampler wrote no figure, so it is not in the
+table. A slice's sign-off peaks in its
 first two minutes (87 and 102 s).
 
 In ``make signoff`` both revisions reach this part together. Two top sign-offs (13.9 to 18.4 GB each), two

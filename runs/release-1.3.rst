@@ -185,9 +185,10 @@ them, so ``record`` reads N/A and each level counts one check fewer than in the 
     SIGNOFF PASS vdec_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_slice-b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS vdec_top-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Revision B's top (``release-1.3-vdec_top-b``) started at 09:09 UTC, after the base top's run, and had not ended
-when this record was written, so its rows in the file are still those of ``top-b-make-4``.
+Revision B's top (``release-1.3-vdec_top-b``) started at 09:09 UTC, after the base top's run, and recorded
+setup +9.6 ps, hold +4.7 ps and 365.2 mW.
 
 A top's run reads its slice's run from ``build/signoff/vdec_slice-REV``: the ``levels`` check needs that run
 to have passed on the same GDS, and each slice counts with the power of its own run. A first run of the base
@@ -211,6 +212,11 @@ Level                Figure            Earlier row           Release 1.3
 ``vdec_top-base``    power             365.2 mW              364.9 mW
 ``vdec_top-base``    cell area         5,140.2 um2           5,185.4 um2
 ``vdec_top-base``    wire length       841,755 um            847,887 um
+``vdec_top-b``       setup at SS       +10.9 ps (make-4)     +9.6 ps
+``vdec_top-b``       hold at FF        +5.4 ps               +4.7 ps
+``vdec_top-b``       power             365.0 mW              365.2 mW
+``vdec_top-b``       cell area         5,171.7 um2           5,225.2 um2
+``vdec_top-b``       wire length       828,584 um            829,462 um
 ==================== ================= ===================== ===================
 
 The slack and power equal the release's own sign-off figures above. The base slice's row came from

@@ -32,19 +32,19 @@ vdec_slice-base,wire_length_um,154022
 vdec_top-b,bench_components_per_cycle,8
 vdec_top-b,bench_first_beat_latency_cycles,21
 vdec_top-b,bench_long_field_components_per_cycle,1
-vdec_top-b,cell_area_um2,5171.72
+vdec_top-b,cell_area_um2,5225.22
 vdec_top-b,core_area_um2,126180
 vdec_top-b,die_area_um2,128750
 vdec_top-b,excepted_endpoints,370
 vdec_top-b,exceptions,11
-vdec_top-b,hold_slack_ns,0.005407
+vdec_top-b,hold_slack_ns,0.004715
 vdec_top-b,max_delays_ns,1
 vdec_top-b,period_ns,1.176
-vdec_top-b,power_mw,365.028
-vdec_top-b,setup_slack_ns,0.010867
+vdec_top-b,power_mw,365.232
+vdec_top-b,setup_slack_ns,0.009631
 vdec_top-b,synth_cells,28445
 vdec_top-b,timed_endpoints,26037
-vdec_top-b,wire_length_um,828584
+vdec_top-b,wire_length_um,829462
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1
