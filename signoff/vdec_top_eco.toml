@@ -23,10 +23,13 @@ except = ["u_regs.error_mask*"]
 reason = "the error mask ECO adds the ERROR_MASK register's four flops on a free leaf of the register block's clock; its gates, named eco_mask_*, move no start cell and join no tree"
 
 # ECO targets
-# Placeholder bounds until the ECO's first run gives its figures
+# The ECO adds 40 cells on the base top and 41 on revision B's (39 for the register and one or two hold
+# delay cells). The router's first two passes sweep the whole die, and besides the 84 and 85 nets that the
+# ECO touched they rewired 166 and 184 others at their pin connections (runs/top-eco-route.rst), so the
+# bound on rerouted nets allows for them.
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 50
 
 [[goal]]
 figure = "cells_moved"
@@ -34,4 +37,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 300
