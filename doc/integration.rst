@@ -322,6 +322,6 @@ parasitics. The port slack rests on neither, since the port paths stay in the to
 .. |drop_slice_VDD| replace:: 0.46% (release-1.3)
 .. |drop_slice_VSS| replace:: 0.44% (release-1.3)
 .. |power_TT| replace:: 364.9 mW
-.. |eco_run| replace:: ECO_RUN
+.. |eco_run| replace:: ``eco-mask-base-1`` and ``eco-mask-b-1``
 .. |eco_chain| replace:: 1
-.. |eco_chain_length| replace:: ECO_LEN
+.. |eco_chain_length| replace:: 6,099
