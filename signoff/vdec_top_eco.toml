@@ -25,7 +25,7 @@ reason = "the error mask ECO adds the ERROR_MASK register's four flops on a free
 # ECO targets
 # The ECO adds 40 cells on the base top and 41 on revision B's (39 for the register and one or two hold
 # delay cells). The router's first two passes sweep the whole die, and besides the 84 and 85 nets that the
-# ECO touched they rewired 169 and 184 others at their pin connections (runs/top-eco-route.rst). Sign-off
+# ECO touched they rewired 169 and 184 others at their pin connections (runs/eco-error-mask.rst). Sign-off
 # counted 306 rerouted nets on revision B's top, so the bound allows for them.
 [[goal]]
 figure = "cells_added"
