@@ -19,7 +19,6 @@ BUILD_DIR := build/$(LEVEL)/$(REV)
 SLICE_DIR := build/vdec_slice/$(REV)
 
 # Folder of the final database that the checks and views read
-# An ECO's folder (build/vdec_top/REV-eco) is checked with CHECK_DIR set to it.
 CHECK_DIR ?= $(BUILD_DIR)
 
 YOSYS ?= yosys
@@ -44,7 +43,7 @@ CTS_SCRIPT := flow/top_clock.tcl
 FINISH_SCRIPT := flow/top_finish.tcl
 endif
 
-.PHONY: eco-hold signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice function-eco all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
+.PHONY: eco-hold signoff check-port-slack check-clock-tree check-cell-mix check-flat-timing xcheck equiv-fetch compare-pins ci test-model function-top function-slice all synth floorplan pdn global place abstract image routing-image early ci-flow check-flow clean-level FORCE
 
 all: place
 
@@ -236,7 +235,6 @@ $(SLICE_DIR)/abstract/vdec_slice.lef $(SLICE_DIR)/abstract/vdec_slice_slow.lib: 
 endif
 
 include flow/views.mk
-include flow/eco.mk
 
 # Layout picture of a stage
 image:
@@ -276,10 +274,9 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	MAKE="$(MAKE)" REVISIONS="$(REVISIONS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/make_signoff.sh
 
-# Test command of the README: model tests, function checks of both levels and of the ECO, the slice flow and
-# early runs
-ci: test-model function-top function-slice function-eco ci-flow
-	@echo "ci: 5 passed, 0 failed"
+# Test command of the README: model tests, function checks of both levels, the slice flow and early runs
+ci: test-model function-top function-slice ci-flow
+	@echo "ci: 4 passed, 0 failed"
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -290,9 +287,6 @@ function-top:
 function-slice:
 	signoff run signoff/vdec_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/vdec_slice.function
 
-function-eco: eco-unit eco-formal eco-xcheck
-	signoff run signoff/vdec_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/vdec_top_eco.function
-
 # Four-state reset check of the top in Icarus
 xcheck:
 	bash tests/top/run_xcheck.sh
@@ -302,7 +296,6 @@ equiv-fetch:
 	bash tests/fetch/run_equiv.sh
 
 # Pins of revision B against the base revision
-# The ECO's tops are compared with PINS_BASE_DIR and PINS_NEW_DIR set to their folders.
 PINS_BASE_DIR ?= build/vdec_top/base
 PINS_NEW_DIR ?= build/vdec_top/b
 compare-pins:

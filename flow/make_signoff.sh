@@ -1,9 +1,8 @@
 #!/bin/bash
 # Whole build and sign-off
 #
-# The two revisions are built side by side, and each level's checks run beside the next build. The error mask
-# ECO of each top follows its release's checks. Every step runs even after a failure, so one run lists every
-# miss, and the script fails if any step failed.
+# The two revisions are built side by side, and each level's checks run beside the next build. Every step runs
+# even after a failure, so one run lists every miss, and the script fails if any step failed.
 
 set -u
 
@@ -22,14 +21,13 @@ mkdir -p "$running_dir"
 # Memory budget of each step, GB
 # A step starts only while its budget fits beside those of the running steps, within 44 of the machine's 47 GB.
 # The budgets are the peaks measured on release 1.3's databases, rounded up (runs/release-1.3-memory.rst):
-# a top's sign-off 13.9 to 18.4 GB, flat timing 13.1, a top's detailed route 18.3 and 21.9, the ECO's route
-# 18.0, a slice's sign-off 9.9 and its route 12.8. Two top sign-offs and their two scan shifts fit together,
+# a top's sign-off 13.9 to 18.4 GB, flat timing 13.1, a top's detailed route 18.3 and 21.9, a slice's sign-off
+# 9.9 and its route 12.8. Two top sign-offs and their two scan shifts fit together,
 # and flat timing waits for one of them.
 budget() {
     case $1 in
-        top-*-signoff | eco-*-signoff) echo 19 ;;
+        top-*-signoff) echo 19 ;;
         top-*-build) echo 22 ;;
-        eco-*-build) echo 18 ;;
         *-flat-timing) echo 14 ;;
         slice-*-build) echo 13 ;;
         slice-*-signoff) echo 10 ;;
@@ -74,14 +72,11 @@ step() {
 }
 
 # Checks of one final level, side by side
-# With a folder, the checks read the ECO's final top there and its own configuration signs it off.
 level_checks() {
-    local level=$1 rev=$2 short=$3 config=$4 folder=${5:-}
-    local make_level="$make_command LEVEL=$level REV=$rev${folder:+ CHECK_DIR=$folder}"
+    local level=$1 rev=$2 short=$3 config=$4
+    local make_level="$make_command LEVEL=$level REV=$rev"
     (
-        if [ -z "$folder" ]; then
-            step $short-$rev-check-flow "$make_level STAGE=placed check-flow"
-        fi
+        step $short-$rev-check-flow "$make_level STAGE=placed check-flow"
         step $short-$rev-clock-tree "$make_level check-clock-tree"
         step $short-$rev-cell-mix "$make_level check-cell-mix"
         if [ "$level" = vdec_top ]; then
@@ -95,7 +90,7 @@ level_checks() {
     wait
 }
 
-# Build one revision: the slice, then the top while the slice's checks run, then the top's ECO
+# Build one revision: the slice, then the top while the slice's checks run
 # The top's clock and view checks read the slice's, so they wait for them.
 revision() {
     local rev=$1
@@ -105,25 +100,18 @@ revision() {
     step top-$rev-build "$make_command LEVEL=vdec_top REV=$rev finish"
     wait $slice_checks
     level_checks vdec_top $rev top vdec_top
-
-    step eco-$rev-build "$make_command LEVEL=vdec_top REV=$rev eco-finish"
-    level_checks vdec_top $rev eco vdec_top_eco build/vdec_top/$rev-eco
 }
 
 # Build what both revisions share before they part
 step shared "$make_command build/lib/unpacked && $make_command LEVEL=vdec_slice synth && $make_command LEVEL=vdec_top synth"
-step eco-sources "$make_command eco-sources && $make_command eco-synth"
 
 step xcheck "$make_command xcheck" &
-step eco-xcheck "$make_command eco-xcheck" &
-step eco-unit "$make_command eco-unit eco-formal" &
 for rev in $revisions; do
     revision $rev &
 done
 wait
 
 step compare-pins "$make_command STAGE=final compare-pins"
-step eco-compare-pins "$make_command STAGE=final PINS_BASE_DIR=build/vdec_top/base-eco PINS_NEW_DIR=build/vdec_top/b-eco compare-pins"
 
 # Peak memory of each step against its budget
 for peak_file in "$log_dir"/*.peak; do

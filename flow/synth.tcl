@@ -39,10 +39,22 @@ synth -top $level -flatten -booth -run :fine
 opt_clean -purge
 
 # Gate wide enable registers
-# Only plain enables are gated. Registers whose synchronous reset overrides the enable keep their mux,
-# so that reset still clears them behind a closed gate.
+# clockgate acts only on fine-grained flops, so the registers are split into them first. A reset that
+# overrides the enable would be lost behind a closed gate, so dfflegalize moves every reset below the
+# enable and ORs it into the enable, which opens the gate during reset. scan_swap.tcl later ties each
+# gate's SE to scan_en.
 if {$synth_clock_gate_width > 0} {
-    clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $synth_clock_gate_width
+    simplemap t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce
+    dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_SDFFCE_PP?P_ 01 -cell \$_SDFFCE_PN?P_ 01
+    tee -q -o $out_dir/clock_gate.txt clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE \
+        -min_net_size $synth_clock_gate_width
+    set handle [open $out_dir/clock_gate.txt]
+    set gate_log [read $handle]
+    close $handle
+    if {![regexp {Converted (\d+) FFs} $gate_log -> gated_flops] || $gated_flops == 0} {
+        error "FLOW FAIL: clockgate gated no register"
+    }
+    puts "synth: clockgate gated $gated_flops flops"
 }
 
 # Map to gates

@@ -6,8 +6,8 @@ import struct
 import pytest
 
 import vdec
-from vdec import (ERROR_AXI, ERROR_DESCRIPTOR, ERROR_HEADER, QNAN, Encoder, Memory, SliceHistory, Vdec,
-                  encode_block, fma, fma_exact, pack_descriptor, pack_header, place_descriptor)
+from vdec import (ERROR_AXI, ERROR_DESCRIPTOR, ERROR_HEADER, ERROR_RLAST, QNAN, Encoder, Memory, SliceHistory,
+                  Vdec, encode_block, fma, fma_exact, pack_descriptor, pack_header, place_descriptor)
 
 
 def word(value):
@@ -525,6 +525,50 @@ def test_reset_and_phases():
     assert model.error == ERROR_DESCRIPTOR
     model.reset()
     assert model.error == 0
+
+
+def test_error_mask():
+    table = [(ONE, 0)] * 128
+    memory = Memory()
+    bad_descriptor = pack_descriptor(0x10, 0x1000, 0, 1)
+    model = Vdec(table)
+    assert model.error_mask == 0xF
+    assert model.status_error == 0
+
+    # Bits 31 to 4 are not stored
+    model.write_error_mask(0xFFFF_FFF5)
+    assert model.error_mask == 0x5
+    model.write_error_mask(0x1234_5670)
+    assert model.error_mask == 0
+
+    # A masked source still sets its ERROR bit
+    beats, errors = model.run([bad_descriptor], memory)
+    assert beats == [] and errors == ERROR_DESCRIPTOR
+    assert model.error == ERROR_DESCRIPTOR
+    assert model.status_error == 0
+
+    # Each mask bit enables its own ERROR bit and no other
+    for error in (ERROR_DESCRIPTOR, ERROR_HEADER, ERROR_AXI, ERROR_RLAST):
+        model.clear_error(0xF)
+        model.error |= error
+        for mask in range(16):
+            model.write_error_mask(mask)
+            assert model.status_error == int(mask & error != 0), (error, mask)
+
+    # A write-1-clear of a masked bit leaves status_error to the other bits
+    model.error = 0xF
+    model.write_error_mask(ERROR_AXI | ERROR_HEADER)
+    model.clear_error(ERROR_DESCRIPTOR | ERROR_RLAST)
+    assert model.error == ERROR_AXI | ERROR_HEADER
+    assert model.status_error == 1
+    model.write_error_mask(ERROR_DESCRIPTOR)
+    assert model.status_error == 0
+
+    # Core reset enables every bit again
+    model.reset()
+    assert (model.error, model.error_mask, model.status_error) == (0, 0xF, 0)
+    model.run([bad_descriptor], memory)
+    assert model.status_error == 1
 
 
 def test_table_entries_and_boundaries():

@@ -15,6 +15,7 @@ ERROR_DESCRIPTOR = 1
 ERROR_HEADER = 2
 ERROR_AXI = 4
 ERROR_RLAST = 8
+ERROR_BITS = 0xF
 
 MAX_LENGTH = 34
 DEFAULT_WIDTHS = (0, 8, 16, 32)
@@ -470,7 +471,7 @@ class Memory(dict):
 
 
 class Vdec:
-    """Block-level model: slices' history, table, ERROR register and block counter."""
+    """Block-level model: slices' history, table, ERROR and ERROR_MASK registers and block counter."""
 
     def __init__(self, table=None, n_slice=8):
         self.n_slice = n_slice
@@ -479,14 +480,16 @@ class Vdec:
             raise ValueError("the table has 128 entries")
         self.history = [SliceHistory() for _ in range(n_slice)]
         self.error = 0
+        self.error_mask = ERROR_BITS
         self.blocks_completed = 0
         self.trace = []
 
     def reset(self):
-        """Core reset: clear valid bits, ERROR and STATUS; the table is kept."""
+        """Core reset: clear valid bits, ERROR and STATUS, enable every ERROR bit; the table is kept."""
         for history in self.history:
             history.reset()
         self.error = 0
+        self.error_mask = ERROR_BITS
         self.blocks_completed = 0
 
     def write_table(self, entry, scale, bias):
@@ -494,6 +497,13 @@ class Vdec:
 
     def clear_error(self, mask):
         self.error &= ~mask
+
+    def write_error_mask(self, value):
+        self.error_mask = value & ERROR_BITS
+
+    @property
+    def status_error(self):
+        return int(self.error & self.error_mask != 0)
 
     def run(self, descriptors, memory, error_beats=()):
         """Decode descriptors in order; return the attribute beats and the ERROR bits this call set."""

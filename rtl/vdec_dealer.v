@@ -6,7 +6,7 @@ module vdec_dealer (
   input  wire         scan_en,
 
   input  wire         m_axi_rvalid,
-  output reg          m_axi_rready,
+  output wire         m_axi_rready,
   input  wire [255:0] m_axi_rdata,
   input  wire [1:0]   m_axi_rresp,
   input  wire         m_axi_rlast,
@@ -51,6 +51,7 @@ module vdec_dealer (
   reg [2:0] run;
   reg [2:0] run_slice;
   reg       insert;
+  reg       rready_q;
   reg       last_seen;
   reg       last_expected;
   reg       last_check;
@@ -92,6 +93,9 @@ module vdec_dealer (
   assign after_slice = beat_last ? track_next_slice : (track_header ? rot_slice_after[2:0] : track_slice);
   assign after_valid = ~beat_last | track_next_valid;
 
+  // The dealer's reset clears rready_q one edge after it is asserted, so the reset itself holds
+  // m_axi_rready low from the first edge at which it acts.
+  assign m_axi_rready = rready_q & rst_n;
   assign accept = m_axi_rvalid & m_axi_rready;
   assign routed = accept & track_valid;
   assign track_pop = routed & beat_last;
@@ -105,14 +109,14 @@ module vdec_dealer (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_rready <= 1'b0;
+      rready_q <= 1'b0;
       insert <= 1'b0;
       table_done <= 1'b0;
       beat_index <= 3'd0;
       run <= 3'd0;
       run_slice <= 3'd0;
     end else begin
-      m_axi_rready <= ~insert_next & ~(routed & hold_if_routed);
+      rready_q <= ~insert_next & ~(routed & hold_if_routed);
       insert <= insert_next;
       table_done <= insert;
       if (routed) begin

@@ -97,7 +97,7 @@ module vdec_desc_queue #(
   assign head_start = start_over ? 3'd0 : start_raw;
 
   // Pointers
-  assign push = desc_valid & ready_q;
+  assign push = desc_valid & desc_ready;
   assign drop = (count != 3'd0) & count_zero;
   assign pop = (head_take & head_valid) | drop;
   assign count_next = count + {2'd0, push} - {2'd0, pop};
@@ -122,7 +122,9 @@ module vdec_desc_queue #(
     end
   end
 
-  assign desc_ready = ready_q;
+  // The queue's reset clears ready_q one edge after it is asserted, so the reset itself holds desc_ready
+  // low from the first edge at which it acts.
+  assign desc_ready = ready_q & rst_n;
   assign not_empty = (count != 3'd0);
 
 endmodule

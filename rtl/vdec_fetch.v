@@ -358,7 +358,7 @@ module vdec_fetch #(
     for (s = 0; s < N_SLICE; s = s + 1) begin : gen_slice
       reg         ready;
       reg  [2:0]  header_credit;
-      reg  [5:0]  body_credit;
+      reg  [6:0]  body_credit;
       reg  [1:0]  queued;
       reg  [1:0]  filled;
       reg         reserve_ptr;
@@ -394,22 +394,25 @@ module vdec_fetch #(
       assign header_credit_next = header_credit - {2'd0, reserve} + {2'd0, credit_header_q[s]};
       assign queued_next = queued + {1'b0, reserve} - {1'b0, done};
       assign header_ready[s] = ready;
-      assign body_eligible[s] = (filled != 2'd0) & (head_length != 6'd0) & (body_credit >= {3'd0, chunk});
+      assign body_eligible[s] = (filled != 2'd0) & (head_length != 6'd0) & (body_credit >= {4'd0, chunk});
       assign body_chunk[3*s +: 3] = chunk;
       assign body_addr[27*s +: 27] = head_addr;
       assign body_length[6*s +: 6] = head_length;
       assign fill_bases[27*s +: 27] = fill_ptr ? addr1 : addr0;
 
       // Credits
+      // body_credit counts the free entries of the slice's body ring plus the beats that the slice has
+      // credited ahead of their read: a block's beats that its decoder discards before they are issued
+      // (at most 34), so it reaches 94 and needs 7 bits.
       always @(posedge clk) begin
         if (!rst_n) begin
           header_credit <= 3'd4;
-          body_credit <= 6'd60;
+          body_credit <= 7'd60;
           ready <= 1'b1;
         end else begin
           header_credit <= header_credit_next;
           ready <= (header_credit_next != 3'd0) & (queued_next != 2'd2);
-          body_credit <= body_credit - (take ? {2'd0, issue_count} : 6'd0) + {5'd0, credit_body_q[s]};
+          body_credit <= body_credit - (take ? {3'd0, issue_count} : 7'd0) + {6'd0, credit_body_q[s]};
         end
       end
 

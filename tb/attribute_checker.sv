@@ -61,7 +61,7 @@ module attribute_checker (
     int record_phase;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({CASE_FOLDER, test, ".exp"}, records);
+    $readmemh(case_file(test, "exp"), records);
     record_count = int'(records[0]);
     for (int index = 0; index < PHASE_DEPTH; index++) begin
       phase_first[index] = record_count + 1;

@@ -61,7 +61,7 @@ module axi_memory (
     string test;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({CASE_FOLDER, test, ".mem"}, records);
+    $readmemh(case_file(test, "mem"), records);
     record_count = int'(records[0]);
     for (int index = 1; index <= record_count; index++)
       slot_of[records[index][282:256]] = index;

@@ -42,6 +42,8 @@ package bench_pkg;
   localparam logic [15:0] REG_SCALE = 16'h0004;
   localparam logic [15:0] REG_BIAS = 16'h0005;
   localparam logic [15:0] REG_TABLE_WRITE = 16'h0006;
+  localparam logic [15:0] REG_ERROR_MASK = 16'h0007;
+  localparam logic [15:0] REG_FIRST_MISSING = 16'h0008;
   localparam logic [15:0] REG_TABLE = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h5644_4543;
@@ -64,6 +66,16 @@ package bench_pkg;
     logic [15:0] address;
     logic [31:0] data;
   } packet_t;
+
+  // Case file of a run, from +cases=FOLDER where the cases are generated outside the run's folder
+  function automatic string case_file(input string test, input string suffix);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = CASE_FOLDER;
+    if (folder.len() > 0 && folder[folder.len() - 1] != "/")
+      folder = {folder, "/"};
+    return {folder, test, ".", suffix};
+  endfunction
 
   function automatic logic [15:0] table_register(int slice_index, int entry, bit bias);
     return REG_TABLE + 16'(256 * slice_index + 2 * entry + int'(bias));

@@ -34,7 +34,7 @@ module descriptor_driver (
     int phase;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({CASE_FOLDER, test, ".desc"}, records);
+    $readmemh(case_file(test, "desc"), records);
     record_count = int'(records[0]);
     for (int index = 0; index < PHASE_DEPTH; index++) begin
       phase_first[index] = record_count + 1;

@@ -427,8 +427,11 @@ class Case:
 
     # Phases
 
-    def phase(self, reset_before=0, cut=False, clear_mask=0, profile=PROFILE_RUN, test_mode=False):
-        """Start a phase. A phase after a core reset decodes from cleared history."""
+    def phase(self, reset_before=0, cut=False, clear_mask=0, profile=PROFILE_RUN, test_mode=False, mask=None):
+        """Start a phase. A phase after a core reset decodes from cleared history.
+
+        mask is the ERROR_MASK that the testbench writes before the phase, and it stays until the next core reset.
+        """
         self.finish_phase()
         if self.model is None:
             self.model = vdec.Vdec(self.table)
@@ -436,8 +439,14 @@ class Case:
             self.model.reset()
         if reset_before & RESET_CORE:
             self.encoder.reset()
+
+        # Refuse a mask that the resets would undo, since the testbench writes it before them
+        if mask is not None:
+            if reset_before & RESET_CORE and mask != vdec.ERROR_BITS:
+                raise ValueError(f"{self.name}: a core reset before the phase would clear ERROR_MASK {mask:#x}")
+            self.model.write_error_mask(mask)
         self.phases.append(dict(reset_before=reset_before, cut=cut, clear_mask=clear_mask, profile=profile,
-                                test_mode=test_mode))
+                                test_mode=test_mode, mask=self.model.error_mask))
         self.pending = []
 
     def at(self, header_byte, body_byte):
@@ -587,9 +596,10 @@ class Case:
 
         phase_records = []
         for phase in self.phases:
-            phase_records.append(phase["profile"] << 28 | phase["clear_mask"] << 24 | int(phase["test_mode"]) << 21
-                                 | int(phase["cut"]) << 20 | phase["reset_before"] << 16 | phase["blocks"] << 8
-                                 | phase["error"])
+            masked = ~phase["mask"] & vdec.ERROR_BITS
+            phase_records.append(masked << 32 | phase["profile"] << 28 | phase["clear_mask"] << 24
+                                 | int(phase["test_mode"]) << 21 | int(phase["cut"]) << 20 | phase["reset_before"] << 16
+                                 | phase["blocks"] << 8 | phase["error"])
         self.write_file("phase", PHASE_BITS, phase_records)
 
         print(f"{self.name}: {len(self.phases)} phases, {len(descriptor_records)} descriptors, {self.blocks} blocks, "
@@ -878,6 +888,11 @@ def boundaries():
 def errors():
     """Corrected descriptors and headers, AXI error responses and a wrong RLAST."""
     case = Case("errors", 8)
+    error_traffic(case)
+    case.write()
+
+
+def error_traffic(case):
     case.random_table(range(16))
     case.at(0x0500_0000, 0x0510_0000)
     rng = case.rng
@@ -938,6 +953,75 @@ def errors():
     # Clean traffic after the errors are cleared
     case.phase()
     case.add(flow.blocks(3, 7, 6, 50, 1), 6, 2)
+
+
+def error_mask():
+    """The errors run's traffic, then each error source with its ERROR bit masked and then enabled alone, all four
+    sources under a partial mask, and last a lone descriptor error for the status timing."""
+    case = Case("error_mask", 8)
+    error_traffic(case)
+    case.at(0x0540_0000, 0x0550_0000)
+    rng = case.rng
+    widths = (0, 8, 16, 32)
+    flow = Streams(case, widths)
+
+    def body_beat(blocks, j, b):
+        body_base = case.pending[-1] >> 32 & vdec.BEAT_ADDRESS_MASK
+        return (body_base + blocks[j].offset + b) & vdec.BEAT_ADDRESS_MASK
+
+    # A descriptor with no blocks and one with L = 0
+    def descriptor_error():
+        case.add(flow.blocks(1, 3, 3, 40, 1), 8, rng.randrange(8))
+        case.add([], 8, 0)
+        case.add(flow.blocks(2, 4, 3, 24, 1), 0, 0)
+
+    # A header with predictor 3 between good ones
+    def header_error():
+        bad = block(6, 6, 0, 3, 1, widths, random_deltas(rng, widths, 40))
+        case.add(flow.blocks(5, 3, 3, 32, 1) + [bad] + flow.blocks(5, 3, 2, 32, 1), 8, rng.randrange(8))
+
+    # An error response on one body beat
+    def axi_error(kind):
+        blocks = case.add(flow.blocks(3, 7, 4, 80, 1), 8, rng.randrange(8))
+        kind.add(body_beat(blocks, 2, 1))
+
+    # RLAST early on one body burst or missing on another
+    def rlast_error(last):
+        blocks = case.add(flow.blocks(4, 5, 4, 60, 1), 8, rng.randrange(8))
+        beat = len(blocks[1].body) - 1 if last else 1
+        case.rlast_flip.add(body_beat(blocks, 1, beat))
+
+    sources = ((vdec.ERROR_DESCRIPTOR, descriptor_error, descriptor_error),
+               (vdec.ERROR_HEADER, header_error, header_error),
+               (vdec.ERROR_AXI, lambda: axi_error(case.memory.errors), lambda: axi_error(case.decerr)),
+               (vdec.ERROR_RLAST, lambda: rlast_error(False), lambda: rlast_error(True)))
+    expected = []
+
+    # Each source masked, then enabled alone
+    for bit, masked_traffic, enabled_traffic in sources:
+        case.phase(clear_mask=bit, mask=vdec.ERROR_BITS & ~bit)
+        masked_traffic()
+        case.phase(clear_mask=bit, mask=bit)
+        enabled_traffic()
+        expected += [bit, bit]
+
+    # All four at once with two of them masked, which the testbench then clears
+    case.phase(clear_mask=vdec.ERROR_DESCRIPTOR | vdec.ERROR_RLAST, mask=vdec.ERROR_HEADER | vdec.ERROR_AXI)
+    for _, traffic_of_source, _ in sources:
+        traffic_of_source()
+    case.phase(clear_mask=vdec.ERROR_HEADER | vdec.ERROR_AXI, mask=vdec.ERROR_BITS)
+    case.add(flow.blocks(7, 8, 4, 50, 1), 6, 2)
+    expected += [vdec.ERROR_BITS, vdec.ERROR_HEADER | vdec.ERROR_AXI]
+
+    # Lone descriptor error, offered by the testbench at chosen edges
+    case.phase(clear_mask=vdec.ERROR_DESCRIPTOR)
+    case.add([], 8, 0)
+    expected.append(vdec.ERROR_DESCRIPTOR)
+
+    case.finish_phase()
+    found = [phase["error"] for phase in case.phases[-len(expected):]]
+    if found != expected:
+        raise ValueError(f"error_mask: phases set ERROR {found}, not {expected}")
     case.write()
 
 
@@ -1028,7 +1112,7 @@ def arith():
     case.write()
 
 
-RUNS = (workload, latency, seeds, resets, ring, longfields, boundaries, errors, backpressure, arith)
+RUNS = (workload, latency, seeds, resets, ring, longfields, boundaries, errors, error_mask, backpressure, arith)
 
 
 def main():

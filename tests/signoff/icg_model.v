@@ -1,6 +1,5 @@
-// Clock gate cell model
-// Liberty gives the ICG as a state table, which the generated cell models leave out.
-module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+// Clock gate cell model, the template for each ICG cell of a netlist
+module ICG_CELL (input CLK, input ENA, input SE, output GCLK);
   reg enabled;
   always @(*)
     if (!CLK)

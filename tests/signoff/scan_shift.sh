@@ -30,11 +30,20 @@ done
 echo "write_verilog -noattr $work/cells.v" >> "$script"
 yosys -q -l "$work/cells.log" -s "$script"
 
-# Write the testbench
+# Model every clock gate that the netlists use
+# Liberty gives the ICG as a state table, which the generated cell models leave out.
 sources=("$netlist")
-bench_options=(--netlist "$netlist" --chains "$chains")
 if [ $# -eq 5 ]; then
     sources+=("$4")
+fi
+for master in $(grep -ho '^ *ICGx[0-9]*_ASAP7_75t_[A-Z]*' "${sources[@]}" | sort -u); do
+    sed "s/ICG_CELL/$master/" tests/signoff/icg_model.v
+done > "$work/icg_models.v"
+echo "scan_shift: $(grep -c '^module' "$work/icg_models.v") clock gate models"
+
+# Write the testbench
+bench_options=(--netlist "$netlist" --chains "$chains")
+if [ $# -eq 5 ]; then
     bench_options+=(--slice-netlist "$4" --slice-chains "$5")
 fi
 python3 tests/signoff/scan_shift.py "${bench_options[@]}" --bench "$work/scan_shift_tb.v" --seed "${SEED:-1}"
@@ -45,7 +54,7 @@ rm -f "$work/scan_shift.vvp"
 start=$SECONDS
 status=0
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb "$work/scan_shift_tb.v" "$work/cells.v" \
-    tests/signoff/icg_model.v rtl/models/*.v "${sources[@]}" > "$work/compile.log" 2>&1 || status=$?
+    "$work/icg_models.v" rtl/models/*.v "${sources[@]}" > "$work/compile.log" 2>&1 || status=$?
 grep -v "warning: Some modules have no timescale\|: inherits timescale from\|: : Cells.v" "$work/compile.log" || true
 if [ $status -ne 0 ] || [ ! -f "$work/scan_shift.vvp" ]; then
     echo "scan_shift: FAIL, the netlist did not compile"
