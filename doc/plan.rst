@@ -175,9 +175,11 @@ configuration             slice   Table writes and reads from table beats
 Fetch policy
 ~~~~~~~~~~~~
 
-The fetch works through descriptors in order. It keeps, for each slice, a count of free header entries and
-free body entries, starting at 4 and 60, decremented when a read is issued and incremented by the slice's
-credit pulses.
+The fetch works through descriptors in order. It keeps two counts for each slice, starting at 4 and 60, which
+are decremented when a read is issued and incremented by the slice's credit pulses. The header count holds the
+free entries of the slice's header ring. The body count holds the free entries of its body ring plus the beats
+that the slice has credited ahead of their read, which are the beats of a block that its decoder discards
+before they are issued (at most 34). The body count therefore reaches 94 and is 7 bits wide.
 
 * Headers are read in bursts of up to 8 beats, for consecutive blocks, one a slice in rotation. A burst never
   crosses a 256-byte boundary or the end of the descriptor, and each of its target slices must have a free
