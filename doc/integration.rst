@@ -115,8 +115,9 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous to their clocks. Each enters a two-flop
 synchronizer in its own domain with asynchronous assertion and synchronous release, followed by a registered
 distribution stage. Every other flop has a synchronous reset, so both clocks must run for the whole of each
-reset. Hold each reset low for at least its minimum length, which covers the synchronizers, the pipelines and
-the ring node's handshake (the plan, "Clocks and resets"):
+reset. ``ring_clk`` may stop outside the resets. Decoding goes on, and a ring access in flight completes once
+the clock runs again. Hold each reset low for at least its minimum length, which covers the synchronizers, the
+pipelines and the ring node's handshake (the plan, "Clocks and resets"):
 
 =========== ============================================================== =====================
 Reset       Minimum low time                                               At nominal clocks
@@ -186,13 +187,15 @@ Attribute                    ``attr_valid``, ``attr_data``, ``attr_keep``, 530 p
                              ``attr_last``, ``attr_stream`` out,
                              ``attr_ready`` in
 Register ring (``ring_clk``) ``ring_in_*`` in, ``ring_out_*`` out          4.0 ns      |slack_ring_setup|       |slack_ring_hold|
-Scan and status              ``scan_in[3:0]``, ``scan_out[3:0]``,          588 ps      |slack_status_setup|     |slack_status_hold|
-                             ``status_*``
+Scan and status              ``scan_in[3:0]`` in,                          300 ps in   |slack_status_setup|     |slack_status_hold|
+                             ``scan_out[3:0]``, ``status_*`` out           588 ps out
 Ring scan (``ring_clk``)     ``scan_in[4]``, ``scan_out[4]``               5.0 ns      |slack_ring_scan_setup|  |slack_ring_scan_hold|
 ============================ ============================================= =========== ======================== =======================
 
-The first five budgets are the specification's. The scan and status ports, which it leaves open, get half a
-period of their clock. In shift each port has 3.0 ns on its clock. The slack figures are from the final database
+The first five budgets are the specification's. It leaves the scan and status ports open. The ``core_clk``
+chain inputs get 300 ps, because the chains enter slice 0 from the north pins, about 400 um away, and
+``scan_en`` holds those inputs unselected in this mode. The other scan and status ports get half a period of
+their clock. In shift each port has 3.0 ns on its clock. The slack figures are from the final database
 of run |figure_run|, read by ``make check-port-slack``, whose timer takes each slice from its Liberty view.
 
 The constraints are ``constraints/vdec_top.sdc``, arranged by interface. They take the reference of each budget

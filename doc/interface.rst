@@ -23,7 +23,10 @@ test_mode      in    1     High in every scan mode. Bypasses the reset synchroni
 scan_en        in    1     Scan shift enable. Also opens every clock gate. Both resets must be high while it is.
 scan_in        in    5     Chain inputs. Bits 3 to 0 are ``core_clk`` chains, bit 4 is the ``ring_clk`` chain.
 scan_out       out   5     Chain outputs, numbered as ``scan_in``
-status_busy    out   1     A descriptor or block is in flight (registered, ``core_clk``)
+status_busy    out   1     A descriptor or block is in flight (registered, ``core_clk``). Rises at the edge after
+                           the one that accepts a descriptor with blocks, and falls at the edge after the one that
+                           takes the last attribute beat in flight, even while beats of a body's discarded tail
+                           are still being read.
 status_error   out   1     Any bit of ERROR that ERROR_MASK enables is set (registered, ``core_clk``)
 ============== ===== ===== =====================================================================
 
@@ -31,7 +34,7 @@ Descriptor port
 ~~~~~~~~~~~~~~~
 
 ============== ===== ===== =====================================================================
-desc_valid     in    1     Descriptor valid
+desc_valid     in    1     Descriptor valid. It may fall before ``desc_ready`` rises, which withdraws the descriptor.
 desc_ready     out   1     Queue has space. Low while the core domain is in reset.
 desc_data      in    128   Descriptor, format in the plan
 ============== ===== ===== =====================================================================
@@ -59,7 +62,7 @@ Attribute port
 ~~~~~~~~~~~~~~
 
 ============== ===== ===== =====================================================================
-attr_valid     out   1     Attribute beat valid
+attr_valid     out   1     Attribute beat valid. Once high, it and the beat hold until ``attr_ready`` takes it.
 attr_ready     in    1     Sink ready
 attr_data      out   256   Eight FP32 components, lane k in bits 32k+31 to 32k. Lanes not in ``attr_keep`` are zero.
 attr_keep      out   8     Lane k holds a component. All ones on every beat but the last of a block.
@@ -118,8 +121,8 @@ Slice bus
 
 The top's R input register drives one bus to every slice. A slice takes a beat when ``bus_valid`` is high
 and either ``bus_kind`` is 2, or ``bus_slice`` equals ``cfg_slice_id``. The top sends a header or body beat only
-against a credit, so a slice never refuses a beat and the bus has no ready. A slice never receives more
-than five beats to its pending buffer in five consecutive cycles.
+against a credit, so a slice never refuses a beat and the bus has no ready. A slice never receives beats to
+its pending buffer in six consecutive cycles.
 
 ========= =================================================================================================
 bus_kind  Data
@@ -161,12 +164,12 @@ Packet format
 ====== ======== ==================================================================================
 Bits   Field    Meaning
 ====== ======== ==================================================================================
-31:0   data     Write data in a request, read data in a response
+31:0   data     Write data in a request. In a response, the read data of a read with status 0, and 0 otherwise.
 47:32  address  Register number
 55:48  hop      Hops still to go. A node takes a request with hop 0 and decrements it otherwise.
 56     write    1 write, 0 read
 57     response 0 request, 1 response
-59:58  status   In a response: 0 OK, 1 core in reset, 2 busy, 3 no such register
+59:58  status   In a response: 0 OK, 1 core in reset, 2 busy, 3 no such register. Ignored in a request.
 63:60  tag      Returned unchanged in the response
 ====== ======== ==================================================================================
 
@@ -176,6 +179,7 @@ is out of reset, the node starts the access and sends an empty slot (``ring_out_
 Otherwise it turns the packet into a response at once: status 1 while the core domain is in reset (the
 access is not performed), status 2 while another access is outstanding. The response of a started access is
 sent in the first empty slot after the access completes, with address, write, tag and hop 0 of the request.
+An access is outstanding from its start until its response has left the node.
 A request for a register that does not exist is performed as a no-op and answered with status 3.
 
 A started access completes within 24 ``core_clk`` cycles plus three ``ring_clk`` cycles of synchronization
@@ -194,9 +198,10 @@ Number    Name        Access Description
 0x0001    NSLICE      RO     ``N_SLICE``
 0x0002    ERROR       W1C    Sticky errors: bit 0 descriptor, 1 header, 2 axi, 3 rlast. Writing 1 clears a bit.
 0x0003    STATUS      RO     Bit 0 busy, bits 15 to 8 blocks completed on the attribute port, modulo 256
-0x0004    SCALE       RW     Scale staging register
-0x0005    BIAS        RW     Bias staging register
-0x0006    TABLE_WRITE WO     Writes {BIAS, SCALE} to entry data[6:0] of every slice's table. Reads return 0.
+0x0004    SCALE       RW     Scale staging register. Reset value 0.
+0x0005    BIAS        RW     Bias staging register. Reset value 0.
+0x0006    TABLE_WRITE WO     Writes {BIAS, SCALE} to entry data[6:0] of every slice's table. Bits 31 to 7 are
+                             ignored. Reads return 0.
 0x0007    ERROR_MASK  RW     Bit i enables ERROR bit i onto ``status_error``. Bits 31 to 4 read 0 and ignore
                              writes. Reset value 0xF.
 0x1000 +  TABLE       RO     Table of slice s, entry e, scale (h = 0) or bias (h = 1), at 0x1000 + 256 s + 2 e + h,
@@ -225,6 +230,10 @@ An error that a source (descriptor, header, AXI or RLAST) signals in the cycle t
 ERROR bit at edge n, whether or not the bit is masked, and a masked bit never raises ``status_error``. ERROR_MASK
 is reset by the core reset only, so a ring reset leaves it as it is.
 
+At the ports, an enabled error shows at ``status_error`` 2 ``core_clk`` edges after the edge that accepts the R
+beat that carries it, or 1 edge for an AXI error response, and 2 edges after the edge that accepts a corrected
+descriptor into an idle block.
+
 Where requests meet
 -------------------
 
@@ -233,7 +242,8 @@ Case                                                     Outcome
 ======================================================== ====================================================================
 Table write against decode reads of the same entry       Each field uses the whole old or the whole new 64-bit entry.
                                                          Which one is free, so software writes an entry only while no
-                                                         block of its stream is in flight.
+                                                         block of its stream is in flight. Blocks of a descriptor
+                                                         accepted after the write's response use the new entry.
 Table write or read against decode reads                 The table access takes the RAM and the decoder waits one cycle.
 History read and write of one entry in flight            The read returns the value of the latest earlier field of that
                                                          stream and component. Values 1 to 3 fields back are forwarded,

@@ -197,8 +197,8 @@ before they are issued (at most 34). The body count therefore reaches 94 and is 
 
 No burst crosses a 4 KB boundary, since header bursts stay inside 256 bytes and body chunks inside 128 bytes.
 
-The dealer holds ``m_axi_rready`` low for one cycle where the next beat would be the sixth in a row to one
-slice's pending buffer, and for one cycle to insert a table beat. Otherwise ``m_axi_rready`` is high.
+The dealer holds ``m_axi_rready`` low for one cycle where the next beat would be the sixth in consecutive
+cycles to one slice's pending buffer, and for one cycle to insert a table beat. Otherwise ``m_axi_rready`` is high.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -242,9 +242,10 @@ Throughput
 ~~~~~~~~~~
 
 Each slice restores one component a cycle. At ``N_SLICE`` = 8 the attribute port is full, 8 components a cycle,
-when blocks have field counts that are multiples of 8 and fields average 30 bits or fewer. A block of 256
-fields at 30 bits is 30 body beats and a header, so the R port carries 31 beats in every 32 cycles. The body
-reads average 3.8 beats, and a read latency of 200 cycles needs about 52 reads outstanding, so the tracking FIFO
+for 256-field blocks whose fields average 30 bits or fewer, at a read latency of up to 200 cycles. Smaller
+blocks give less, because each block also takes a header beat on the read port. A block of 256 fields at 30
+bits is 30 body beats and a header, so the R port carries 31 beats in every 32 cycles. The body reads average
+3.8 beats, and a read latency of 200 cycles needs about 52 reads outstanding, so the tracking FIFO
 holds 64. Each slice's body ring then holds about 25 beats in flight plus a chunk and the window, within its 60
 entries. A descriptor of fewer than L blocks, or an L below ``N_SLICE``, leaves slices idle, and the rate falls
 in proportion.
@@ -301,18 +302,23 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 Every core-domain flop returns to its reset state, every clock gate is open during the reset, the history
-valid bits are cleared, and the RAM contents are kept but no longer read. ``desc_ready`` and ``attr_valid``
-are low, ``m_axi_arvalid`` is low and ``m_axi_rready`` is low. The AXI subordinate must be reset with the same
-reset, so no read of the old traffic returns afterwards. The ring node answers each access with status 1 from
-the cycle after the ring side sees the reset until it sees its release. The scale and bias tables keep their
-contents.
+valid bits are cleared, and the RAM contents are kept but no longer read. ``desc_ready`` and ``m_axi_rready``
+are low from the second ``core_clk`` edge after ``core_rst_n`` falls, and ``attr_valid`` and ``m_axi_arvalid``
+from the third, each one edge later when the fall comes close to an edge. All four stay low until
+``core_rst_n`` rises. The AXI subordinate must be reset with the same reset, so no read of the old traffic
+returns afterwards. The ring node answers each access with status 1 from the cycle after the ring side sees
+the reset until it sees its release. A request that reaches the node more than 3 ``core_clk`` cycles plus 2
+``ring_clk`` cycles after ``core_rst_n`` rises is not answered with status 1. The scale and bias tables keep
+their contents.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The ring side returns to its reset state and drops any access without a response. The ring output is empty
-during the reset. The core side finishes an access in progress, and its results that the ring side held are
-lost. Decode traffic is not affected.
+during the reset. The ring side stays in reset for three ``ring_clk`` edges after ``ring_rst_n`` rises, four
+when the rise comes close to an edge, and drops every packet that reaches it until then. The core side
+finishes an access in progress, and its results that the ring side held are lost. Decode traffic is not
+affected.
 
 Ring node crossing
 ~~~~~~~~~~~~~~~~~~
