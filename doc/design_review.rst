@@ -6,8 +6,9 @@ it. Each fault below was shown with a failing case and fixed in the plan. The la
 (``+test=NAME`` of the top testbench) or the flow run that covers the fix. A second reading of the plan added
 the cases R-1 to R-3. The rows M-1 and M-2 are mutants of the RTL that survived the mutant check. M-1 still
 survives, because no stimulus within the specification reaches it. M-2 shows at no top pin and is caught by a
-bench of the slice's own ports. The rows E-1 to E-5 were found in the error mask ECO, which adds ERROR_MASK to
-the routed tops after release 1.3, before its scripts were written.
+bench of the slice's own ports. The rows E-1 to E-5 were found in the error mask ECO, which added ERROR_MASK to
+release 1.3's routed tops, before its scripts were written. Release 1.4 carries the register in its RTL, so
+the ECO's scripts, and the runs that cover E-1, E-2 and E-5, stand at commit d0601f4.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +148,8 @@ the routed tops after release 1.3, before its scripts were written.
      - high
      - ``status_error`` is the OR over i of ERROR[i] AND ERROR_MASK[i], and 0 after reset ("Error status
        timing" in the interface document).
-     - ``regs_mask_tb`` and the property ``regs_mask.sby`` on the patched register block, and the top
-       testbench's ``error_mask`` run.
+     - ``regs_mask_tb`` and the property ``regs_mask.sby`` on the register block, and the top testbench's
+       ``error_mask`` run.
    * - E-4
      - A patch that takes the stored mask is one cycle late, and no port shows it, so the top testbench and
        both equivalence checks would pass a wrong ECO.

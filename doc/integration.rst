@@ -262,27 +262,6 @@ The slice's views have the same names with ``vdec_slice``. The kit has one set o
 serves all timing corners. The SDC files are written by the timer after it has read the constraints, so the
 budgets' reference pins are resolved in them.
 
-Error mask ECO
---------------
-
-Release 1.4 adds the ERROR_MASK register (0x0007, in the interface document) to both tops as an ECO on release
-1.3's routed databases. The slices, the outline, the pins and the clock tree are those of release 1.3, and only
-the top's own logic changes. The ECO of each revision is built in a folder of its own, and its hand-off views
-take the place of the top's:
-
-.. code-block:: sh
-
-    make LEVEL=vdec_top REV=base eco-finish
-    make LEVEL=vdec_top REV=base CHECK_DIR=build/vdec_top/base-eco views check-views
-
-The views are written to ``build/vdec_top/REV-eco/views/`` with the names of the table above. The databases in
-``build/vdec_top/REV/`` stay those of release 1.3, without the register. The slice's views are unchanged, and
-you take them from ``build/vdec_slice/REV/views/`` as before.
-
-The ECO adds four flops to ``core_clk`` chain |eco_chain|, which is then |eco_chain_length| flops long, and leaves
-the other chains as they were. ``signoff/vdec_top_eco.toml`` signs the ECO's tops off with the top's limits,
-and holds ports, pins, pin order, outline, placement and the clock tree to release 1.3's (run |eco_run|).
-
 Estimates
 ---------
 
@@ -325,6 +304,3 @@ parasitics. The port slack rests on neither, since the port paths stay in the to
 .. |drop_slice_VDD| replace:: 0.46% (release-1.3)
 .. |drop_slice_VSS| replace:: 0.44% (release-1.3)
 .. |power_TT| replace:: 364.9 mW
-.. |eco_run| replace:: ``eco-mask-base-1`` and ``eco-mask-b-1``
-.. |eco_chain| replace:: 1
-.. |eco_chain_length| replace:: 6,099

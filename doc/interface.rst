@@ -211,10 +211,6 @@ Number    Name        Access Description
 A write to a read-only register is ignored and answered with status 0. Every register is reset by the core
 reset, and the tables are not reset. The first register number that does not exist below 0x1000 is 0x0008.
 
-ERROR_MASK is added by the error mask ECO, which release 1.4's databases carry (see the integration notes).
-The RTL in ``rtl/`` is release 1.3's, in which 0x0007 does not exist and ``status_error`` is the OR of every
-ERROR bit.
-
 Error status timing
 ~~~~~~~~~~~~~~~~~~~
 

@@ -79,6 +79,12 @@ slice, and ``goals``, with 306 nets rerouted against a first bound of 300. The s
 release 1.3 were copied into ``build/signoff`` and the bound set to 400, and both tops were run again. Peaks:
 15.4 GB (base) and 14.7 GB (revision B).
 
+Raising the bound relaxed a target after a miss. The bound is 300 again in ``signoff/vdec_top_eco.toml``,
+so revision B's top misses ``nets_rerouted`` with 306 (the base top meets it with 278). The ECO touched 84
+and 85 nets, and the router's first two passes, which sweep the whole die, rewired 169 and 184 nets that it
+never touched at their pin connections. The cause within the router is not settled. The two tops were not
+signed off again against the bound of 300.
+
 The own checks passed on both ECO tops: clock tree at every corner, cell mix, port slack, flat timing, scan
 shift through all five chains (the mask flops in chain 1), views built and read back (5 passed), and the pin
 comparison of the two ECO tops (852 pins kept, 65 east pins in order).
@@ -86,5 +92,7 @@ comparison of the two ECO tops (852 pins kept, 65 east pins in order).
 Not run
 -------
 
-Release 1.4, one ``make signoff`` from a clean checkout that rebuilds release 1.3's levels and then the ECO,
-was not run. These databases come from release 1.3's final databases built by run ``release-1.3``.
+A ``make signoff`` from a clean checkout that rebuilds release 1.3's levels and then the ECO was not run.
+These databases come from release 1.3's final databases built by run ``release-1.3``. The ECO's scripts,
+patches and configuration run at commit d0601f4. Release 1.4 carries ERROR_MASK in its RTL, so the ECO is no
+longer part of ``make signoff`` or ``make ci``.

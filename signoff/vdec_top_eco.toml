@@ -23,10 +23,6 @@ except = ["u_regs.error_mask*"]
 reason = "the error mask ECO adds the ERROR_MASK register's four flops on a free leaf of the register block's clock; its gates, named eco_mask_*, move no start cell and join no tree"
 
 # ECO targets
-# The ECO adds 40 cells on the base top and 41 on revision B's (39 for the register and one or two hold
-# delay cells). The router's first two passes sweep the whole die, and besides the 84 and 85 nets that the
-# ECO touched they rewired 169 and 184 others at their pin connections (runs/eco-error-mask.rst). Sign-off
-# counted 306 rerouted nets on revision B's top, so the bound allows for them.
 [[goal]]
 figure = "cells_added"
 max = 50
@@ -37,4 +33,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 300
