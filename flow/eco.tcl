@@ -133,6 +133,14 @@ puts "eco: $buffered nets buffered, [sta::max_slew_violation_count] pins over th
 # Feed each far tree buffer from a new buffer at the level above
 # A buffer on the long branch alone would add its delay to registers that are already among the latest,
 # so the new buffer is fed from the level above and placed halfway.
+# A clock gate above the branch has an x1 output, and nine new buffers on it read 202 ps of slew at TT
+# (release-1.4, revision B's slice), so the far buffers of such a branch share one new buffer, placed
+# halfway to their centroid.
+set branch_far [dict create]
+foreach name $far_buffers {
+    dict lappend branch_far [[[[$block findInst $name] findITerm A] getNet] getName] $name
+}
+set gate_splits [dict create]
 set split_buffers {}
 foreach name $far_buffers {
     set far [$block findInst $name]
@@ -148,7 +156,27 @@ foreach name $far_buffers {
         continue
     }
     set source [[$upper getFirstOutput] getInst]
+    set gated [expr {![string match BUF* [[$source getMaster] getName]]}]
+    if {$gated && [dict exists $gate_splits [$branch getName]]} {
+        $input disconnect
+        $input connect [dict get $gate_splits [$branch getName]]
+        lappend split_buffers $name
+        puts "eco: $name fed through the split buffer of its branch"
+        continue
+    }
     lassign [$far getLocation] far_x far_y
+    if {$gated} {
+        set sum_x 0
+        set sum_y 0
+        set group [dict get $branch_far [$branch getName]]
+        foreach member $group {
+            lassign [[$block findInst $member] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set far_x [expr {$sum_x / [llength $group]}]
+        set far_y [expr {$sum_y / [llength $group]}]
+    }
     lassign [$source getLocation] source_x source_y
     set split [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] eco_split_$name]
     $split setLocation [expr {($far_x + $source_x) / 2}] [expr {($far_y + $source_y) / 2}]
@@ -159,6 +187,9 @@ foreach name $far_buffers {
     [$split findITerm Y] connect $split_net
     $input disconnect
     $input connect $split_net
+    if {$gated} {
+        dict set gate_splits [$branch getName] $split_net
+    }
     lappend split_buffers $name
     puts "eco: $name fed from [$source getName] through eco_split_$name"
 }

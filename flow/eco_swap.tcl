@@ -23,6 +23,10 @@ set far_buffers [split [string trim [read $handle]] \n]
 close $handle
 foreach name $far_buffers {
     foreach inst [list [$block findInst eco_split_$name] [$block findInst $name]] {
+        # Far buffers that share a clock gate's split buffer have none of their own
+        if {$inst eq "NULL"} {
+            continue
+        }
         set master [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
         puts "eco_swap: [$inst getName] $master to [[$inst getMaster] getName]"
