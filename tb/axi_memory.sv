@@ -24,6 +24,8 @@ module axi_memory (
   int latency_max = 20;
   int ar_stall_percent = 0;
   int r_stall_percent = 0;
+  int ar_delay = 0;
+  int reset_lag = 0;
   logic [63:0] random_state = 64'h1;
 
   // Case image
@@ -44,6 +46,10 @@ module axi_memory (
   logic ar_waiting = 1'b0;
   logic [31:0] ar_waiting_address = '0;
   logic [7:0] ar_waiting_length = '0;
+
+  // Cycles that ARVALID has been high for the present address, and edges since core_rst_n fell
+  int ar_age = 0;
+  int reset_edges = 0;
 
   // Statistics
   longint core_edge = 0;
@@ -72,11 +78,23 @@ module axi_memory (
     m_axi_rlast = 1'b0;
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     core_edge <= core_edge + 1;
+    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+  end
 
   function automatic int in_flight();
     return burst_length.size();
+  endfunction
+
+  // Beats of the accepted bursts that can be presented by the given edge, less those already taken
+  function automatic int beats_due(input longint by_edge);
+    int count;
+    count = -beat_index;
+    foreach (burst_ready[index])
+      if (burst_ready[index] <= by_edge)
+        count += burst_length[index] + 1;
+    return count;
   endfunction
 
   task automatic fail(input string text);
@@ -138,7 +156,9 @@ module axi_memory (
     logic [MEMORY_BITS-1:0] record;
     longint ready;
 
-    if (!core_rst_n) begin
+    // With a reset lag the model goes on as before for that many edges after core_rst_n falls, as a
+    // subordinate whose own reset takes that long to act
+    if (!core_rst_n && reset_edges >= reset_lag) begin
       // Drop every read in flight, as the subordinate shares the core reset
       burst_address.delete();
       burst_length.delete();
@@ -147,6 +167,7 @@ module axi_memory (
       beat_taken = 1'b0;
       beat_held = 1'b0;
       ar_waiting = 1'b0;
+      ar_age = 0;
       last_ready = 0;
       m_axi_arready <= 1'b0;
       m_axi_rvalid <= 1'b0;
@@ -169,7 +190,15 @@ module axi_memory (
                                     && m_axi_arlen == ar_waiting_length))
         fail($sformatf("ARVALID for %h dropped or its address changed before ARREADY", ar_waiting_address));
       arready = (random_below(random_state, 100) >= ar_stall_percent);
+      if (ar_delay > 0) begin
+        // Raise ARREADY ar_delay cycles after ARVALID rises for each address. ar_age counts the edges that
+        // have seen ARVALID for it, the coming one included.
+        if (m_axi_arvalid)
+          ar_age++;
+        arready = m_axi_arvalid && ar_age > ar_delay;
+      end
       if (m_axi_arvalid && arready) begin
+        ar_age = 0;
         if (enable)
           check_read(m_axi_araddr, m_axi_arlen);
         ready = core_edge + 1 + longint'(latency_min) + longint'(random_below(random_state, latency_max - latency_min + 1));

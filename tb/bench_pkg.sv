@@ -33,6 +33,8 @@ package bench_pkg;
   localparam int PROFILE_SATURATED = 1;
   localparam int PROFILE_STARVED = 2;
   localparam int PROFILE_PILED = 3;
+  localparam int PROFILE_LATE = 4;
+  localparam int PROFILE_PROMPT = 5;
 
   // Ring registers
   localparam logic [15:0] REG_ID = 16'h0000;

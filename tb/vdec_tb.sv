@@ -187,6 +187,11 @@ module vdec_tb;
     return int'(phases[phase + 1][31:28]);
   endfunction
 
+  // Header and body beats that the phase's descriptors read
+  function automatic int phase_reads(input int phase);
+    return int'(phases[phase + 1][55:40]);
+  endfunction
+
   // The record holds the ERROR_MASK bits that are cleared, so that zero stands for the reset value
   function automatic logic [3:0] phase_mask(input int phase);
     return ~phases[phase + 1][35:32];
@@ -279,7 +284,31 @@ module vdec_tb;
   int release_edges = 0;
   logic busy_seen = 1'b0;
 
+  // Core edges since core_rst_n fell. The reset from time zero is not judged here, since the synchronizer
+  // starts in an unknown state.
+  int entry_edges = 0;
+  logic entry_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    entry_edges <= core_rst_n ? 0 : entry_edges + 1;
+    if (core_rst_n)
+      entry_armed <= 1'b1;
+  end
+
   always @(negedge core_clk) begin
+    // Check desc_ready and m_axi_rready from the second edge after core_rst_n falls. The synchronizer asserts
+    // at once and the distribution register passes it at the first edge, so the queue and the dealer are in
+    // reset at the second, and a descriptor or R beat taken there would be lost.
+    if (!core_rst_n && entry_armed && entry_edges >= 1) begin
+      if (desc_ready)
+        fail($sformatf("desc_ready is high at edge %0d after core_rst_n fell", entry_edges + 1));
+      if (m_axi_rready && m_axi_rvalid)
+        fail($sformatf("m_axi_rready is high at edge %0d after core_rst_n fell, with an R beat offered",
+                       entry_edges + 1));
+      else if (m_axi_rready)
+        fail($sformatf("m_axi_rready is high at edge %0d after core_rst_n fell", entry_edges + 1));
+    end
+
     if (!core_rst_n) begin
       core_low_edges++;
       if (core_low_edges >= RESET_SETTLE_EDGES) begin
@@ -387,6 +416,7 @@ module vdec_tb;
     memory.latency_max = run_latency_max;
     memory.ar_stall_percent = run_ar_stall;
     memory.r_stall_percent = run_r_stall;
+    memory.ar_delay = 0;
     attributes.ready_mode = run_ready_mode;
     attributes.ready_percent = run_ready_percent;
     case (profile)
@@ -411,12 +441,30 @@ module vdec_tb;
         attributes.ready_mode = 1;
         attributes.ready_percent = 70;
       end
+      PROFILE_LATE: begin
+        memory.latency_min = 1;
+        memory.latency_max = 1;
+        memory.ar_stall_percent = 0;
+        memory.r_stall_percent = 0;
+        memory.ar_delay = 12;
+        attributes.ready_mode = 0;
+      end
+      PROFILE_PROMPT: begin
+        memory.latency_min = 1;
+        memory.latency_max = 1;
+        memory.ar_stall_percent = 0;
+        memory.r_stall_percent = 0;
+        attributes.ready_mode = 0;
+      end
       default: ;
     endcase
   endtask
 
   // Expect the beats of a phase and offer its descriptors
+  longint reads_before = 0;
+
   task automatic switch_phase(input int phase);
+    reads_before = memory.beat_count;
     apply_profile(phase_profile(phase));
     attributes.start_phase(phase);
     descriptors.start_phase(phase);
@@ -674,6 +722,9 @@ module vdec_tb;
                    attributes.phase_beats(phase), core_edge - phase_start_edge));
     if (!busy_seen && attributes.phase_beats(phase) > 0)
       fail("status_busy never rose while the phase was in flight");
+    if (memory.beat_count - reads_before != phase_reads(phase))
+      fail($sformatf("phase %0d read %0d beats, but its headers and bodies hold %0d", phase,
+                     memory.beat_count - reads_before, phase_reads(phase)));
     if (status_busy)
       fail("status_busy is high with nothing in flight");
 
@@ -810,6 +861,7 @@ module vdec_tb;
 
   task automatic test_resets();
     int beats;
+    int piled;
     start_phase(0);
     finish_phase(0);
 
@@ -836,13 +888,72 @@ module vdec_tb;
     finish_phase(4);
 
     // Core resets while headers are read, each followed by traffic that fills the header rings again
-    if (phase_count > 5) begin
-      start_phase(5);
-      for (int phase = 5; phase_cut(phase); phase++)
-        cut_headers(phase);
-      cut_first_header(phase_count - 1, 3);
-      finish_phase(phase_count - 1);
+    start_phase(5);
+    for (piled = 5; phase_cut(piled); piled++)
+      cut_headers(piled);
+    cut_first_header(piled, 3);
+    finish_phase(piled);
+
+    reset_entry_sweep(piled + 1, 6);
+  endtask
+
+  // Restart a phase by core resets that fall at evenly spaced points of the clock cycle, each while a descriptor
+  // and R beats are offered. Odd and even seeds take points half a step apart. The memory model goes on for two
+  // edges after the fall, so that it still offers an R beat at edge 2.
+  task automatic reset_entry_sweep(input int phase, input int rounds);
+    real fraction;
+    realtime edge_zero;
+    longint limit;
+    logic [3:0] seen;
+    int offers;
+    memory.reset_lag = 2;
+    descriptors.allowance = 2;
+    start_phase(phase);
+    offers = 0;
+    for (int round = 0; round < rounds; round++) begin
+      fraction = (real'(round) + ((seed % 2 == 1) ? 0.75 : 0.25)) / real'(rounds);
+
+      // Wait for a run of R beats, then offer the held descriptors
+      limit = core_edge + 4000;
+      do begin
+        @(negedge core_clk);
+        #(core_period / 4.0);
+      end while (memory.beats_due(core_edge + 1) < 5 && core_edge < limit);
+      descriptors.allowance = -1;
+      do begin
+        @(negedge core_clk);
+        #(core_period / 4.0);
+      end while (!(desc_valid && desc_ready && memory.beats_due(core_edge + 1) >= 4) && core_edge < limit);
+      if (core_edge >= limit) begin
+        fail($sformatf("round %0d of the reset entry sweep found no descriptor and R beats to offer", round));
+        return;
+      end
+
+      // Fall between edge 0 and edge 1, and read the outputs just before edge 2
+      @(posedge core_clk);
+      edge_zero = $realtime;
+      #(fraction * core_period);
+      fork
+        hold_resets(RESET_CORE, phase);
+        begin
+          #(edge_zero + 1.875 * core_period - $realtime);
+          seen = {desc_valid, desc_ready, m_axi_rvalid, m_axi_rready};
+          descriptors.allowance = (round == rounds - 1) ? -1 : 2;
+        end
+      join
+      note($sformatf("[edge %0d] resets: core_rst_n fell %0.3f of a cycle after an edge; at edge 2 %s", core_edge,
+                     fraction, $sformatf("desc_valid %b, desc_ready %b, m_axi_rvalid %b, m_axi_rready %b", seen[3],
+                                         seen[2], seen[1], seen[0])));
+      if (seen[2] || seen[0])
+        fail($sformatf("desc_ready or m_axi_rready is high at edge 2 after core_rst_n fell %0.3f of a cycle after an edge",
+                       fraction));
+      if (seen[3] && seen[1])
+        offers++;
     end
+    memory.reset_lag = 0;
+    if (offers < rounds)
+      fail($sformatf("a descriptor and an R beat were offered at edge 2 in %0d of %0d rounds", offers, rounds));
+    finish_phase(phase);
   endtask
 
   // Restart a phase by core resets, each cutting it 0 to span cycles after its first header beat is read. That

@@ -40,6 +40,11 @@ PROFILE_RUN = 0
 PROFILE_SATURATED = 1
 PROFILE_STARVED = 2
 PROFILE_PILED = 3
+PROFILE_LATE = 4
+PROFILE_PROMPT = 5
+
+# Phases that the testbench can hold
+PHASE_DEPTH = 16
 
 WORKLOAD_WIDTHS = (20, 24, 28, 32)
 
@@ -505,8 +510,9 @@ class Case:
         reloaded = {entry for phase_index, entry in self.reloads if phase_index <= index}
         self.used |= used - reloaded
 
-        # Read flags for the fetch checks and the latency figure
+        # Read flags for the fetch checks and the latency figure, and the count of beats read
         block = self.blocks - len(self.model.trace)
+        reads = 0
         for descriptor_word in self.pending:
             descriptor, _ = vdec.parse_descriptor(descriptor_word)
             for j in range(descriptor.block_count):
@@ -514,6 +520,7 @@ class Case:
                 self.mark(header_address, FLAG_HEADER)
                 header_word = 0 if header_address in errors_marked else memory.get(header_address, 0)
                 header, _ = vdec.parse_header(header_word)
+                reads += 1 + header.length
                 for b in range(header.length):
                     address = (descriptor.body_base + header.offset + b) & vdec.BEAT_ADDRESS_MASK
                     self.mark(address, FLAG_BODY)
@@ -522,6 +529,7 @@ class Case:
                 block += 1
 
         phase["descriptors"] = list(self.pending)
+        phase["reads"] = reads
         phase["error"] = self.model.error
         phase["blocks"] = self.model.blocks_completed
         self.model.clear_error(phase["clear_mask"])
@@ -594,12 +602,16 @@ class Case:
             table_records.append(phase_index << 72 | entry << 64 | bias << 32 | scale)
         self.write_file("tab", TABLE_BITS, table_records)
 
+        if len(self.phases) > PHASE_DEPTH:
+            raise ValueError(f"{self.name}: {len(self.phases)} phases, the testbench holds {PHASE_DEPTH}")
         phase_records = []
         for phase in self.phases:
             masked = ~phase["mask"] & vdec.ERROR_BITS
-            phase_records.append(masked << 32 | phase["profile"] << 28 | phase["clear_mask"] << 24
-                                 | int(phase["test_mode"]) << 21 | int(phase["cut"]) << 20 | phase["reset_before"] << 16
-                                 | phase["blocks"] << 8 | phase["error"])
+            if phase["reads"] >> 16:
+                raise ValueError(f"{self.name}: a phase reads {phase['reads']} beats, more than its record holds")
+            phase_records.append(phase["reads"] << 40 | masked << 32 | phase["profile"] << 28
+                                 | phase["clear_mask"] << 24 | int(phase["test_mode"]) << 21 | int(phase["cut"]) << 20
+                                 | phase["reset_before"] << 16 | phase["blocks"] << 8 | phase["error"])
         self.write_file("phase", PHASE_BITS, phase_records)
 
         print(f"{self.name}: {len(self.phases)} phases, {len(descriptor_records)} descriptors, {self.blocks} blocks, "
@@ -785,6 +797,16 @@ def resets():
     for index in range(5):
         case.phase(reset_before=RESET_CORE if index else 0, cut=index < 4, profile=PROFILE_PILED)
         piled(case)
+
+    # Two descriptors of long bodies that keep R busy, and short ones that the testbench offers as the core
+    # reset falls. The phase is restarted after each reset.
+    case.phase(reset_before=RESET_CORE)
+    rng = case.rng
+    flow = Streams(case, WORKLOAD_WIDTHS)
+    for stream in (6, 7):
+        case.add(flow.blocks(stream, 1 + stream, 8, 256, seed=0, deltas=lambda size: workload_deltas(rng)), 8, stream)
+    for index in range(6):
+        case.add(flow.blocks(2 + index % 2, 3 + index % 2, 1, rng.randint(8, 40), seed=0), 8, index)
     case.write()
 
 
@@ -846,6 +868,34 @@ def longfields():
             specs.append(block(3, 7, 0, 0, 0, short, random_deltas(rng, short, fields), length=length))
             endings.append(block(3, 7, 0, 1, 0, ending, random_deltas(rng, ending, 16), length=next_length))
         case.add(specs + endings, 8, 0, noise=True)
+
+    # Bodies longer than their fields, whose tails the decoder discards before the fetch has read them. First
+    # one field in 20 beats and then eight fields on the same slice, with each AR taken 12 cycles late
+    zero = (0, 6, 12, 32)
+    case.phase(profile=PROFILE_LATE)
+    case.add([block(3, 7, 0, 0, 0, zero, [0], length=20), block(3, 7, 1, 0, 0, zero, [0] * 8)], 1, 0)
+
+    # Then one field in 34 beats on slice 0 while the other slices read full bodies of 34-bit fields, and
+    # eight fields on slice 0 again, with every AR taken at once
+    case.phase(profile=PROFILE_PROMPT)
+    specs = [block(3, 7, 0, 0, 0, zero, [0], length=34)]
+    specs += [block(2, 4, 0, 1, 0, (32, 32, 32, 32), wide(256)) for _ in range(7)]
+    specs.append(block(3, 7, 1, 0, 0, zero, [0] * 8))
+    case.add(specs, 8, 0)
+
+    # Last, a mix of bodies with 1 to 33 beats to discard at five lane counts, some with lengths above 34
+    case.phase(profile=PROFILE_LATE, clear_mask=vdec.ERROR_HEADER)
+    classes = ((0, 6, 12, 32), (2, 9, 20, 32), (32, 32, 32, 32), (0, 1, 3, 7))
+    for lanes in (1, 3, 8, 2, 5):
+        specs = []
+        for _ in range(rng.randint(2, 6)):
+            widths = rng.choice(classes)
+            sizes = [widths[rng.choices(range(4), (4, 3, 2, 1))[0]] for _ in range(rng.randint(1, 40))]
+            needed = (sum(2 + size for size in sizes) + 255) // 256
+            length = rng.choice((rng.randint(needed + 1, 34), 34, rng.randint(35, 63)))
+            specs.append(block(2 if lanes % 2 else 3, 4 if lanes % 2 else 7, 0, rng.randrange(3), rng.randrange(2),
+                               widths, deltas_of_sizes(rng, sizes), length=length))
+        case.add(specs, lanes, rng.randrange(lanes), noise=True)
     case.write()
 
 
