@@ -153,4 +153,6 @@ release-1.3-vdec_top-base   final          +15.6     0         +5.4  --       0 
 release-1.3-vdec_top-b      final          +9.6      0         +4.7  --       0   99,381     recorded, PASS
 eco-mask-base-1             ECO, final     +14.7     0         +5.7  --       0   104,766    SIGNOFF PASS
 eco-mask-b-1                ECO, final     +9.6      0         +4.6  --       0   99,385     SIGNOFF PASS
+bench-faults-before         bench, RTL     --        --        --    --       --  --         7 of 12 runs fail
+bench-faults-after          function, RTL  --        --        --    --       --  --         pass, 29 of 30
 =========================== ============== ========= ========= ===== ======== === ========== ==================
