@@ -70,7 +70,7 @@
    "+test=ring",
    "+test=longfields",
    "+test=boundaries",
-   "+test=errors",
+   "+test=error_mask",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
    "+test=arith"
