@@ -246,6 +246,15 @@ foreach bin $bin_roots {
 foreach iterm $gate_pins {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
+
+# Build a tree behind each clock gate on ring_clk
+# A gate's net gets a tree only when it is listed. Unlisted, synthesis's gate of the ring node's request
+# registers drove its 50 flops alone, and 51 pins broke the slew limit after routing (release-1.4).
+foreach iterm $ring_pins {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+}
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -root_buf $tree_buffer -tree_buf $tree_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -repair_clock_nets
