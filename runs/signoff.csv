@@ -1,66 +1,4 @@
 name,figure,value
-vdec_slice-b,bench_components_per_cycle,8
-vdec_slice-b,bench_first_beat_latency_cycles,21
-vdec_slice-b,bench_long_field_components_per_cycle,1
-vdec_slice-b,cell_area_um2,2889.58
-vdec_slice-b,core_area_um2,11269.5
-vdec_slice-b,die_area_um2,11732.8
-vdec_slice-b,excepted_endpoints,0
-vdec_slice-b,exceptions,4
-vdec_slice-b,hold_slack_ns,0.002299
-vdec_slice-b,period_ns,1.176
-vdec_slice-b,power_mw,44.3197
-vdec_slice-b,setup_slack_ns,0.010505
-vdec_slice-b,synth_cells,20371
-vdec_slice-b,timed_endpoints,12206
-vdec_slice-b,wire_length_um,170007
-vdec_slice-base,bench_components_per_cycle,8
-vdec_slice-base,bench_first_beat_latency_cycles,21
-vdec_slice-base,bench_long_field_components_per_cycle,1
-vdec_slice-base,cell_area_um2,2940.84
-vdec_slice-base,core_area_um2,11933.1
-vdec_slice-base,die_area_um2,12410
-vdec_slice-base,excepted_endpoints,0
-vdec_slice-base,exceptions,4
-vdec_slice-base,hold_slack_ns,0.008149
-vdec_slice-base,period_ns,1.176
-vdec_slice-base,power_mw,44.315
-vdec_slice-base,setup_slack_ns,0.006174
-vdec_slice-base,synth_cells,20371
-vdec_slice-base,timed_endpoints,12206
-vdec_slice-base,wire_length_um,154022
-vdec_top-b,bench_components_per_cycle,8
-vdec_top-b,bench_first_beat_latency_cycles,21
-vdec_top-b,bench_long_field_components_per_cycle,1
-vdec_top-b,cell_area_um2,5225.22
-vdec_top-b,core_area_um2,126180
-vdec_top-b,die_area_um2,128750
-vdec_top-b,excepted_endpoints,370
-vdec_top-b,exceptions,11
-vdec_top-b,hold_slack_ns,0.004715
-vdec_top-b,max_delays_ns,1
-vdec_top-b,period_ns,1.176
-vdec_top-b,power_mw,365.232
-vdec_top-b,setup_slack_ns,0.009631
-vdec_top-b,synth_cells,28445
-vdec_top-b,timed_endpoints,26037
-vdec_top-b,wire_length_um,829462
-vdec_top-base,bench_components_per_cycle,8
-vdec_top-base,bench_first_beat_latency_cycles,21
-vdec_top-base,bench_long_field_components_per_cycle,1
-vdec_top-base,cell_area_um2,5185.44
-vdec_top-base,core_area_um2,132825
-vdec_top-base,die_area_um2,135526
-vdec_top-base,excepted_endpoints,370
-vdec_top-base,exceptions,11
-vdec_top-base,hold_slack_ns,0.005404
-vdec_top-base,max_delays_ns,1
-vdec_top-base,period_ns,1.176
-vdec_top-base,power_mw,364.933
-vdec_top-base,setup_slack_ns,0.015564
-vdec_top-base,synth_cells,28445
-vdec_top-base,timed_endpoints,26037
-vdec_top-base,wire_length_um,847887
 vdec_top_eco-b,bench_components_per_cycle,8
 vdec_top_eco-b,bench_first_beat_latency_cycles,21
 vdec_top_eco-b,bench_long_field_components_per_cycle,1
