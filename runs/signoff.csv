@@ -1,4 +1,34 @@
 name,figure,value
+vdec_slice-b,bench_components_per_cycle,8
+vdec_slice-b,bench_first_beat_latency_cycles,21
+vdec_slice-b,bench_long_field_components_per_cycle,1
+vdec_slice-b,cell_area_um2,2856.46
+vdec_slice-b,core_area_um2,11269.5
+vdec_slice-b,die_area_um2,11732.8
+vdec_slice-b,excepted_endpoints,0
+vdec_slice-b,exceptions,4
+vdec_slice-b,hold_slack_ns,0.008071
+vdec_slice-b,period_ns,1.176
+vdec_slice-b,power_mw,44.1176
+vdec_slice-b,setup_slack_ns,0.054774
+vdec_slice-b,synth_cells,19255
+vdec_slice-b,timed_endpoints,12212
+vdec_slice-b,wire_length_um,166320
+vdec_slice-base,bench_components_per_cycle,8
+vdec_slice-base,bench_first_beat_latency_cycles,21
+vdec_slice-base,bench_long_field_components_per_cycle,1
+vdec_slice-base,cell_area_um2,2843.74
+vdec_slice-base,core_area_um2,11933.1
+vdec_slice-base,die_area_um2,12410
+vdec_slice-base,excepted_endpoints,0
+vdec_slice-base,exceptions,4
+vdec_slice-base,hold_slack_ns,0.007213
+vdec_slice-base,period_ns,1.176
+vdec_slice-base,power_mw,44.0582
+vdec_slice-base,setup_slack_ns,0.01328
+vdec_slice-base,synth_cells,19255
+vdec_slice-base,timed_endpoints,12212
+vdec_slice-base,wire_length_um,146630
 vdec_top_eco-b,bench_components_per_cycle,8
 vdec_top_eco-b,bench_first_beat_latency_cycles,21
 vdec_top_eco-b,bench_long_field_components_per_cycle,1

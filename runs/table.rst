@@ -155,4 +155,9 @@ eco-mask-base-1             ECO, final     +14.7     0         +5.7  --       0 
 eco-mask-b-1                ECO, final     +9.6      0         +4.6  --       0   99,385     SIGNOFF PASS
 bench-faults-before         bench, RTL     --        --        --    --       --  --         7 of 12 runs fail
 bench-faults-after          function, RTL  --        --        --    --       --  --         pass, 29 of 30
+release-1.4-slice-b-1       final          --        --        --    --       --  --         tree slew 202 ps
+release-1.4-top-base-2      detailed route -32.4     -1,012.3  -6.0  --       0   --         52 slew pins
+release-1.4-vdec_slice-base final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
+release-1.4-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
+release-1.4-top-base        final, flow    +14.2     0         +4.2  --       0   104,743    tree slew 64.9 ps
 =========================== ============== ========= ========= ===== ======== === ========== ==================
