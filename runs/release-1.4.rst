@@ -72,7 +72,11 @@ only::
 
 The ECO stage had found nine tree buffers over its bar of 62 ps at SS (``clkbuf_leaf_8_clk_strip_bin4_0_out``
 71.9 ps) and left them on their branch, because the top's ECO does not route again. Release 1.3's base top
-read 58.3 ps on a pin of the same kind.
+read 58.3 ps on a pin of the same kind. The worst pins hang on ``clknet_1_0__leaf_clk_strip_bin4_0_out``,
+whose driver ``clkbuf_1_0__f_clk_strip_bin4_0_out`` is already a BUFx16f. A trial on the final database
+(one session, not committed) swapped that driver to the SL flavour, which needs no new wire, and lowered the
+worst input slew at SS only from 71.9 to 67.7 ps, so the wire dominates and a flavour swap cannot meet the
+limit. Splitting the branch needs a route of the top, which the ECO does not run.
 
 Not run or not ended at this record
 -----------------------------------
