@@ -78,8 +78,16 @@ whose driver ``clkbuf_1_0__f_clk_strip_bin4_0_out`` is already a BUFx16f. A tria
 worst input slew at SS only from 71.9 to 67.7 ps, so the wire dominates and a flavour swap cannot meet the
 limit. Splitting the branch needs a route of the top, which the ECO does not run.
 
-Not run or not ended at this record
------------------------------------
+The base top's scan shift passed through all five chains (6,097, 6,098, 6,097, 6,098 and 164 flops).
 
-The sign-off of both tops, revision B's top build and checks, the base top's scan shift and the pin
-comparison.
+Revision B's top
+----------------
+
+Built in 109 minutes, setup +10.4 ps and hold +5.7 ps in the flow. Its clock tree check passed (tree-pin
+slew 50.1 ps at TT, skew 35.9 ps), and so did cell mix (40,118 placed cells, SLVT 0.5%) and port slack (read
+data +10.4 ps setup at SS, into the dealer's data gate).
+
+Not ended at this record
+------------------------
+
+The sign-off of both tops, revision B's flat timing, views and scan shift, and the pin comparison.
