@@ -87,7 +87,47 @@ Built in 109 minutes, setup +10.4 ps and hold +5.7 ps in the flow. Its clock tre
 slew 50.1 ps at TT, skew 35.9 ps), and so did cell mix (40,118 placed cells, SLVT 0.5%) and port slack (read
 data +10.4 ps setup at SS, into the dealer's data gate).
 
-Not ended at this record
-------------------------
+Tops' sign-off
+--------------
 
-The sign-off of both tops, revision B's flat timing, views and scan shift, and the pin comparison.
+``signoff run signoff/vdec_top.toml -D rev=REV -j 4`` in the third invocation::
+
+    SIGNOFF FAIL vdec_top-base (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL vdec_top-b (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Both fail the same two items::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: m_axi_rready
+    error run: runs/signoff.csv has no row for vdec_top-base: run once with --record, and commit it
+
+``m_axi_rready`` was a register in release 1.3. It is now ``rready_q & rst_n``, and the final netlist drives
+the port from ``AND2x2_ASAP7_75t_L _46516_``. The flow buffers input ports that meet logic, and no stage
+buffers an output port, so the gate stays on the port. ``desc_ready``, gated the same way, came out of
+placement behind a repair buffer (``place2672``). The mend is a buffer on every output port that logic
+drives, in the flow, and a new layout of both tops. The missing rows are written by a ``--record`` run of
+each top.
+
+======================= ================ ================
+Figure                  Base top         B top
+======================= ================ ================
+Setup at SS / hold, FF  +17.7 / +4.2 ps  +10.4 / +5.7 ps
+Synthesized cells       27,722           27,722
+Placed cells            38,723           40,118
+Power (workload, TT)    362.9 mW         363.6 mW
+Static drop             1.72%            1.82%
+Mutants                 29/30, 20/20     29/30, 20/20
+Peak memory             14.6 GB          14.8 GB
+======================= ================ ================
+
+Revision B's flat timing, views and scan shift passed, and so did the pin comparison of the two final tops
+(852 pins kept, 65 east pins in order). The script's last lines::
+
+    make signoff: 5 steps failed, 180 min
+    make signoff: failed slice-base-signoff
+    make signoff: failed slice-b-signoff
+    make signoff: failed top-base-clock-tree
+    make signoff: failed top-base-signoff
+    make signoff: failed top-b-signoff
+
+The two slice sign-offs are the runs against release 1.3's rows, superseded by the ``--record`` runs above.
+A ``--record`` run of each top was started on the same final databases after the script ended.

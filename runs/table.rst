@@ -160,5 +160,6 @@ release-1.4-top-base-2      detailed route -32.4     -1,012.3  -6.0  --       0 
 release-1.4-vdec_slice-base final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
 release-1.4-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
 release-1.4-top-base        final, flow    +14.2     0         +4.2  --       0   104,743    tree slew 64.9 ps
-release-1.4-top-b           final, flow    +10.4     0         +5.7  --       0   99,409     own checks pass
+release-1.4-vdec_top-base   final          +17.7     0         +4.2  --       0   104,743    FAIL electrical
+release-1.4-vdec_top-b      final          +10.4     0         +5.7  --       0   99,409     FAIL electrical
 =========================== ============== ========= ========= ===== ======== === ========== ==================
