@@ -130,4 +130,8 @@ Revision B's flat timing, views and scan shift passed, and so did the pin compar
     make signoff: failed top-b-signoff
 
 The two slice sign-offs are the runs against release 1.3's rows, superseded by the ``--record`` runs above.
-A ``--record`` run of each top was started on the same final databases after the script ended.
+A ``--record`` run of each top on the same final databases, started after the script ended, wrote the tops'
+rows to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL vdec_top-base (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL vdec_top-b (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
