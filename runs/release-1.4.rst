@@ -18,15 +18,15 @@ Start, UTC  Commit    End
                       limit, 51 of them behind synthesis's ``ring_clk`` gate, which had no tree (commit
                       a5a5d81), and its mending stage had started a whole reroute. The checkout had been
                       brought to b3f81b1 (testbench) before any sign-off started.
-00:21       a5a5d81   Running at this record. The checkout was brought to 221f43b (release 1.3's recorded
-                      rows removed) before the tops' sign-off.
+00:21       a5a5d81   Ended at 03:24 (180 min). The checkout was brought to 221f43b (release 1.3's
+                      recorded rows removed) before the tops' sign-off.
 =========== ========= ================================================================================
 
 The content stamps kept every stage whose inputs did not change. The second invocation rebuilt both slices
 from their ECO stage, the third both tops from their clock tree stage. The scheduler of the third invocation
-held both slices' sign-offs until a top build ended, since two top builds book 44 GB. The two slices'
-sign-off bookings were removed by hand at 00:33 so that revision B's top could start beside the slices'
-sign-offs, whose peaks come in their first two minutes.
+held revision B's top build behind the base top's build and the two slices' sign-offs (22 + 10 + 10 GB
+booked). The two slices' sign-off bookings were removed by hand at 00:33, so that revision B's top started
+beside them, since their peaks come in their first two minutes.
 
 Slices
 ------
