@@ -37,9 +37,11 @@ endif
 # Stage scripts that differ by level
 # The top builds its own clock trunk, and streams the slices from their own GDS.
 CTS_SCRIPT := flow/cts.tcl
+CTS_INPUTS := flow/cts.tcl
 FINISH_SCRIPT := flow/finish.tcl
 ifeq ($(LEVEL),vdec_top)
 CTS_SCRIPT := flow/top_clock.tcl
+CTS_INPUTS := flow/top_clock.tcl flow/output_ports.tcl flow/eco_common.tcl
 FINISH_SCRIPT := flow/top_finish.tcl
 endif
 
@@ -110,7 +112,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/global.odb
 cts: $(BUILD_DIR)/cts.odb
 
 $(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/placed.odb
-	@flow/stamp.sh $@ $(BUILD_DIR)/placed.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(CTS_SCRIPT) flow/$(LEVEL)/cts.tcl
+	@flow/stamp.sh $@ $(BUILD_DIR)/placed.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(CTS_INPUTS) flow/$(LEVEL)/cts.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/placed.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(BUILD_DIR)/cts.log
@@ -270,9 +272,11 @@ ci-flow:
 # beside the next build. Each step logs to build/make_signoff/, and the target fails if any step failed.
 REVISIONS ?= base b
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD names the configurations whose sign-off renews its rows of runs/signoff.csv, e.g. vdec_top.
+SIGNOFF_RECORD ?=
 
 signoff:
-	MAKE="$(MAKE)" REVISIONS="$(REVISIONS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/make_signoff.sh
+	MAKE="$(MAKE)" REVISIONS="$(REVISIONS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" flow/make_signoff.sh
 
 # Test command of the README: model tests, function checks of both levels, the slice flow and early runs
 ci: test-model function-top function-slice ci-flow

@@ -10,6 +10,9 @@ revisions=${REVISIONS:-base b}
 make_command=${MAKE:-make}
 jobs=${SIGNOFF_JOBS:-4}
 memory_limit=${SIGNOFF_MEMORY_GB:-44}
+# Configurations whose sign-off renews its rows of runs/signoff.csv (--record), for a release that moves their
+# figures, such as "vdec_top"; the others are held to their rows
+record_configs=${SIGNOFF_RECORD:-}
 log_dir=build/make_signoff
 failed_list=$log_dir/failed.txt
 running_dir=$log_dir/running
@@ -86,7 +89,11 @@ level_checks() {
         step $short-$rev-views "$make_level views check-views"
     ) &
     step $short-$rev-scan-shift "$make_level check-scan-shift" &
-    step $short-$rev-signoff "signoff run signoff/$config.toml -D rev=$rev -j $jobs --out build/signoff/$config-$rev" &
+    local record=""
+    case " $record_configs " in
+        *" $config "*) record=" --record" ;;
+    esac
+    step $short-$rev-signoff "signoff run signoff/$config.toml -D rev=$rev -j $jobs$record --out build/signoff/$config-$rev" &
     wait
 }
 

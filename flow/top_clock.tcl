@@ -3,6 +3,8 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/$level/cts.tcl
+source flow/output_ports.tcl
+source flow/eco_common.tcl
 read_physical_views
 load_corners $out_dir/placed.odb
 read_constraints
@@ -259,6 +261,39 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $clock_buffer -root_b
     -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -repair_clock_nets
 
+# Split the crowded tree nets
+# The tree builder put 14 leaf buffers on one tree buffer in bin 4 of both revisions, and 16 in revision B's
+# bin 5. In release-1.4 the far leaves of the base top's bin 4 net read up to 71.9 ps of input slew at SS once
+# routed (64.9 ps at TT, against the clock check's 60), where revision B's read 59.0, on 78 and 73 um of wire.
+# The first route's estimate read them at 51 to 57 ps, under flow/clock_split.tcl's bar, and that stage
+# splits only nets that keep near loads. Every net of 12 leaf buffers or fewer read at most 60 ps at TT.
+# Each tree net with more buffer loads than max_tree_fanout gives its farther half, by distance from its
+# driver, to a new tree buffer on the net above (flow/eco_common.tcl), before the groups are balanced.
+set crowded [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list [$iterm getInst] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+    }
+    if {[llength $loads] > $max_tree_fanout} {
+        set far [lmap load [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]] {
+            lindex $load 0
+        }]
+        dict set crowded [$net getName] $far
+        puts "top_clock: [$net getName] drives [llength $loads] tree buffers"
+    }
+}
+set crowded_count [split_far_groups $crowded crowded_split]
+puts "top_clock: $crowded_count crowded tree nets split"
+
 # Time against the built tree
 set ::clock_tree_built 1
 set_wire_model
@@ -381,6 +416,12 @@ foreach group $groups latency $latencies {
 if {[llength $padded]} {
     error "top_clock: groups still apart after $balance_steps balance rounds"
 }
+
+# Buffer the outputs that logic drives (flow/output_ports.tcl), ahead of the legalization and the repairs
+# The parasitics are estimated again after the legalization: a repair straight after the edit stopped on an
+# inconsistent parasitics state (EST-0104).
+set buffered_outputs [buffer_outputs [unbuffered_outputs] $port_buffer cts]
+puts "top_clock: $buffered_outputs outputs buffered"
 
 # Legalize the trunk and tree buffers
 detailed_placement

@@ -51,6 +51,8 @@ set tree_buffer BUFx16f_ASAP7_75t_L
 set cluster_size 20
 set cluster_diameter 40
 set bin_width 68.0
+# A tree net with more tree buffers than this has its farther half split off (flow/top_clock.tcl)
+set max_tree_fanout 12
 
 # Slice insertion delay at SS in ps, the mean over the slice's flops from its own clock check
 # (slice-base-make-8, slice-b-make-10). The slow view's clock tree paths start at a clock gate, 137.7 ps,
