@@ -51,7 +51,7 @@ m_axi_arready  in    1     Address ready
 m_axi_araddr   out   32    Byte address, always 32-byte aligned (bits 4 to 0 are zero)
 m_axi_arlen    out   8     Beats minus one, at most 7 (bits 7 to 3 are zero)
 m_axi_rvalid   in    1     Read data valid
-m_axi_rready   out   1     Read data ready, driven from registers
+m_axi_rready   out   1     Read data ready: a register ANDed with the block's distributed reset
 m_axi_rdata    in    256   Read data
 m_axi_rresp    in    2     OKAY (0) or EXOKAY (1) is good. SLVERR (2) and DECERR (3) replace the beat by zeros
                            and set ERROR.axi.

@@ -584,6 +584,9 @@ module vdec_fetch #(
   assign track_next_valid = (track_level > 7'd1);
   assign track_next_slice = track_next_entry[8:6];
 
-  assign busy = desc_active | sel_valid | (merge_reserved != 6'd0);
+  // Busy while a descriptor has headers to issue or a block has attribute beats still owed. A read that is
+  // only selected belongs to one of these or to the discarded tail of a block that has left, which keeps
+  // status_busy low as the interface gives it.
+  assign busy = desc_active | (merge_reserved != 6'd0);
 
 endmodule
