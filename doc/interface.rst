@@ -26,7 +26,8 @@ scan_out       out   5     Chain outputs, numbered as ``scan_in``
 status_busy    out   1     A descriptor or block is in flight (registered, ``core_clk``). Rises at the edge after
                            the one that accepts a descriptor with blocks, and falls at the edge after the one that
                            takes the last attribute beat in flight, even while beats of a body's discarded tail
-                           are still being read.
+                           are still being read. It rises at no other edge, but for a descriptor with no blocks,
+                           which holds it high for one cycle when nothing else is in flight.
 status_error   out   1     Any bit of ERROR that ERROR_MASK enables is set (registered, ``core_clk``)
 ============== ===== ===== =====================================================================
 

@@ -162,4 +162,9 @@ release-1.4-vdec_slice-b    final          +54.8     0         +8.1  --       0 
 release-1.4-top-base        final, flow    +14.2     0         +4.2  --       0   104,743    tree slew 64.9 ps
 release-1.4-vdec_top-base   final          +17.7     0         +4.2  --       0   104,743    FAIL electrical
 release-1.4-vdec_top-b      final          +10.4     0         +5.7  --       0   99,409     FAIL electrical
+release-1.5-top-base        final, flow    +8.0      0         +5.0  --       0   --         not released
+release-1.5-vdec_top-base   final          +9.7      0         +3.1  --       0   --         PASS, superseded
+release-1.5-vdec_top-b      final          +8.5      0         +5.2  --       0   --         PASS, superseded
+bench-busy-before           bench, RTL     --        --        --    --       --  --         longfields fails
+bench-busy-after            function, RTL  --        --        --    --       --  --         pass, 29 of 30
 =========================== ============== ========= ========= ===== ======== === ========== ==================

@@ -15,7 +15,7 @@ package bench_pkg;
   localparam int DESCRIPTOR_DEPTH = 256;
   localparam int EXPECTED_DEPTH = 16384;
   localparam int TABLE_DEPTH = 1024;
-  localparam int PHASE_DEPTH = 16;
+  localparam int PHASE_DEPTH = 20;
 
   // Memory record flags
   localparam int FLAG_HEADER = 0;

@@ -179,6 +179,10 @@ module vdec_tb;
     return phases[phase + 1][21];
   endfunction
 
+  function automatic logic phase_busy_trace(input int phase);
+    return phases[phase + 1][22];
+  endfunction
+
   function automatic int phase_clear(input int phase);
     return int'(phases[phase + 1][27:24]);
   endfunction
@@ -347,6 +351,61 @@ module vdec_tb;
   always @(negedge core_clk)
     if (core_rst_n && taken_edges[1] && !status_busy)
       fail("status_busy is low at the second edge after a descriptor was taken");
+
+  // status_busy rises only at the edge after one that takes a descriptor, so once it has fallen it stays low
+  // until a descriptor is taken. Judged from the second edge after core_rst_n rises. A rise after a descriptor
+  // with no blocks alone is timed to its fall and noted.
+  logic [1:0] taken_empty = '0;
+  logic busy_before = 1'b0;
+  logic busy_judged = 1'b0;
+  int empty_busy_edges = -1;
+
+  always @(posedge core_clk)
+    taken_empty <= {taken_empty[0], core_rst_n && desc_valid && desc_ready && desc_data[79:64] == 16'd0};
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && busy_judged && busy_before === 1'b0 && status_busy !== 1'b0) begin
+      if (!taken_edges[1] && !taken_empty[1])
+        fail("status_busy rose with no descriptor taken at the edge before");
+      empty_busy_edges = (!taken_edges[1] && taken_empty[1]) ? 0 : -1;
+    end
+    if (empty_busy_edges >= 0) begin
+      if (!core_rst_n || taken_edges[0]) begin
+        empty_busy_edges = -1;
+      end else if (status_busy === 1'b1) begin
+        empty_busy_edges++;
+      end else begin
+        note($sformatf("[edge %0d] %s: status_busy high for %0d edges after a descriptor with no blocks",
+                       core_edge, test_name, empty_busy_edges));
+        empty_busy_edges = -1;
+      end
+    end
+    busy_before = status_busy;
+    busy_judged = core_rst_n;
+  end
+
+  // A phase marked for it compares status_busy at every edge: low until the phase's first descriptor is taken,
+  // high from the edge after that through the edge that takes the phase's last attribute beat, and low from the
+  // edge after that until the phase ends
+  logic busy_trace = 1'b0;
+  longint trace_taken = -1;
+  longint trace_last = -1;
+
+  always @(negedge core_clk) begin
+    logic expected;
+    if (busy_trace && core_rst_n) begin
+      if (trace_taken < 0 && taken_edges[0])
+        trace_taken = core_edge;
+      if (trace_taken >= 0 && trace_last < 0 && attributes.phase_done())
+        trace_last = core_edge;
+      expected = trace_taken >= 0 && core_edge > trace_taken && (trace_last < 0 || core_edge <= trace_last);
+      if (status_busy !== expected)
+        fail($sformatf("status_busy is %b after edge %0d from the phase's first descriptor taken, %s", status_busy,
+                       trace_taken < 0 ? 0 : core_edge - trace_taken,
+                       trace_last < 0 ? "with attribute beats still owed" :
+                       $sformatf("%0d edges after its last attribute beat", core_edge - trace_last)));
+    end
+  end
 
   // ERROR_MASK as last written, and a status_error level that must hold while set
   logic [3:0] error_mask_now = 4'hF;
@@ -697,6 +756,9 @@ module vdec_tb;
     else
       switch_phase(phase);
     busy_seen = 1'b0;
+    trace_taken = -1;
+    trace_last = -1;
+    busy_trace = phase_busy_trace(phase);
     phase_start_edge = core_edge;
   endtask
 
@@ -716,6 +778,15 @@ module vdec_tb;
         fail($sformatf("%0d expected beats of phase %0d never came", attributes.beats_left(), phase));
         return;
       end
+    end
+    // The reads of a discarded tail may go on after the last attribute beat. Wait for them while each comes
+    // within 4000 edges of the one before; the read count below judges what came.
+    quiet = 0;
+    beats_seen = memory.beat_count;
+    while (memory.beat_count - reads_before < phase_reads(phase) && quiet < 4000) begin
+      @(negedge core_clk);
+      quiet = (memory.beat_count == beats_seen) ? quiet + 1 : 0;
+      beats_seen = memory.beat_count;
     end
     wait_edges(64);
     note($sformatf("[edge %0d] %s: phase %0d done, %0d beats in %0d cycles", core_edge, test_name, phase,

@@ -44,7 +44,7 @@ PROFILE_LATE = 4
 PROFILE_PROMPT = 5
 
 # Phases that the testbench can hold
-PHASE_DEPTH = 16
+PHASE_DEPTH = 20
 
 WORKLOAD_WIDTHS = (20, 24, 28, 32)
 
@@ -432,10 +432,12 @@ class Case:
 
     # Phases
 
-    def phase(self, reset_before=0, cut=False, clear_mask=0, profile=PROFILE_RUN, test_mode=False, mask=None):
+    def phase(self, reset_before=0, cut=False, clear_mask=0, profile=PROFILE_RUN, test_mode=False, mask=None,
+              busy_trace=False):
         """Start a phase. A phase after a core reset decodes from cleared history.
 
         mask is the ERROR_MASK that the testbench writes before the phase, and it stays until the next core reset.
+        busy_trace makes the testbench compare status_busy at every edge of the phase.
         """
         self.finish_phase()
         if self.model is None:
@@ -451,7 +453,7 @@ class Case:
                 raise ValueError(f"{self.name}: a core reset before the phase would clear ERROR_MASK {mask:#x}")
             self.model.write_error_mask(mask)
         self.phases.append(dict(reset_before=reset_before, cut=cut, clear_mask=clear_mask, profile=profile,
-                                test_mode=test_mode, mask=self.model.error_mask))
+                                test_mode=test_mode, busy_trace=busy_trace, mask=self.model.error_mask))
         self.pending = []
 
     def at(self, header_byte, body_byte):
@@ -610,7 +612,8 @@ class Case:
             if phase["reads"] >> 16:
                 raise ValueError(f"{self.name}: a phase reads {phase['reads']} beats, more than its record holds")
             phase_records.append(phase["reads"] << 40 | masked << 32 | phase["profile"] << 28
-                                 | phase["clear_mask"] << 24 | int(phase["test_mode"]) << 21 | int(phase["cut"]) << 20
+                                 | phase["clear_mask"] << 24 | int(phase["busy_trace"]) << 22
+                                 | int(phase["test_mode"]) << 21 | int(phase["cut"]) << 20
                                  | phase["reset_before"] << 16 | phase["blocks"] << 8 | phase["error"])
         self.write_file("phase", PHASE_BITS, phase_records)
 
@@ -870,9 +873,10 @@ def longfields():
         case.add(specs + endings, 8, 0, noise=True)
 
     # Bodies longer than their fields, whose tails the decoder discards before the fetch has read them. First
-    # one field in 20 beats and then eight fields on the same slice, with each AR taken 12 cycles late
+    # one field in 20 beats and then eight fields on the same slice, with each AR taken 12 cycles late, and
+    # status_busy compared at every edge
     zero = (0, 6, 12, 32)
-    case.phase(profile=PROFILE_LATE)
+    case.phase(profile=PROFILE_LATE, busy_trace=True)
     case.add([block(3, 7, 0, 0, 0, zero, [0], length=20), block(3, 7, 1, 0, 0, zero, [0] * 8)], 1, 0)
 
     # Then one field in 34 beats on slice 0 while the other slices read full bodies of 34-bit fields, and
@@ -896,6 +900,11 @@ def longfields():
             specs.append(block(2 if lanes % 2 else 3, 4 if lanes % 2 else 7, 0, rng.randrange(3), rng.randrange(2),
                                widths, deltas_of_sizes(rng, sizes), length=length))
         case.add(specs, lanes, rng.randrange(lanes), noise=True)
+
+    # One field in 34 beats as the only block in flight, with each AR taken 12 cycles late: the tail's 33 beats
+    # are read after the block's attribute beat has left, while status_busy must stay low
+    case.phase(profile=PROFILE_LATE, busy_trace=True)
+    case.add([block(3, 7, 0, 0, 0, zero, [0], length=34)], 1, 0)
     case.write()
 
 
