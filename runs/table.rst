@@ -167,4 +167,10 @@ release-1.5-vdec_top-base   final          +9.7      0         +3.1  --       0 
 release-1.5-vdec_top-b      final          +8.5      0         +5.2  --       0   --         PASS, superseded
 bench-busy-before           bench, RTL     --        --        --    --       --  --         longfields fails
 bench-busy-after            function, RTL  --        --        --    --       --  --         pass, 29 of 30
+release-1.6-top-base        final, flow    +8.9      0         -0.4  --       0   104,707    whole reroute
+release-1.6-top-b           final, flow    +17.6     0         +1.8  --       0   99,429     227 cells to SL
+release-1.6-vdec_slice-base final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
+release-1.6-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
+release-1.6-vdec_top-base   final          +9.9      0         -0.4  --       0   104,707    FAIL slack, clocks
+release-1.6-vdec_top-b      final          +16.6     0         +1.8  --       0   99,429     recorded, PASS
 =========================== ============== ========= ========= ===== ======== === ========== ==================
