@@ -10,20 +10,20 @@ split tree nets.
 
 ``make SIGNOFF_RECORD="vdec_slice vdec_top" signoff`` ran in a fresh clone at ce8bdb7, with ``build/`` a link
 to a folder under ``/var/cache``, with the thread counts that the flow pins: tops at 8 (base) and 6 (revision
-B) threads, sign-off at ``-j 4``. Every sign-off ran with ``--record``. The build folder was seeded with a copy
-of release 1.5's ``lib`` and ``vdec_slice`` folders (not its top or sign-off folders). The content stamps kept
-the slice's synthesis and every stage of both slices, whose inputs are unchanged, since the fetch is in the
-top alone. The top was synthesized again and both tops were built from their floorplan. Every sign-off and
+B) threads, sign-off at ``-j 4``. Every sign-off ran with ``--record``. The build folder was seeded with a
+copy of release 1.5's ``lib`` and ``vdec_slice`` folders (not its top or sign-off folders). The content stamps
+kept the slice's synthesis and every stage of both slices, whose inputs are unchanged, since the fetch is in
+the top alone. The top was synthesized again and both tops were built from their floorplan. Every sign-off and
 own check of every level ran again.
 
 Invocation
 ----------
 
-One invocation, started at 15:39 UTC and ended at 21:07 UTC (328 min). The slices' sign-offs took 22
-minutes each and ran beside the tops' builds. At 16:24, while the tops were in global route, the clone was
-moved on to commit c20d92d, which changes only the testbench, its cases and documents (no input of any build
-stage). So the slices' sign-offs ran the testbench of ce8bdb7 and the tops' sign-offs that of c20d92d, whose
-``status_busy`` checks the release's RTL passes.
+One invocation, started at 15:39 UTC and ended at 21:07 UTC (328 min). The slices' sign-offs took 22 minutes
+each and ran beside the tops' builds. At 16:24, while the base top was in detailed route and revision B's in
+global route, the clone was moved on to commit c20d92d, which changes only the testbench, its cases and
+documents (no input of any build stage). So the slices' sign-offs ran the testbench of ce8bdb7 and the tops'
+sign-offs that of c20d92d, whose ``status_busy`` checks the release's RTL passes.
 
 Top builds
 ----------
@@ -73,8 +73,8 @@ check-flow                   PASS, channels 10.08 um PASS, channels 10.06 um
 The base top's worst clock pin is ``bus_data[69]``, a sink of a leaf buffer of the dealer's data clock
 (``clknet_leaf_12_u_dealer.data_clk``), at 71.3 ps at TT against the limit of 60 ps. The ECO had listed that
 leaf's sink over its 62 ps bar at SS before the whole reroute, and leaves such nets alone. The tree builder
-clusters the clock's 256 flops 20 to a leaf buffer over up to 40 um (13 leaf buffers, 71.5 um of wire a sink on
-average, ``cts.log``). The flat timing check fails functional hold at FF by 0.4 ps on
+clusters the clock's 256 flops 20 to a leaf buffer over up to 40 um (13 leaf buffers, 71.5 um of wire a sink
+on average, ``cts.log``). The flat timing check fails functional hold at FF by 0.4 ps on
 ``u_merge.gen_skid[3].word[55]/SI``, the same endpoint at which the flow's last stage ended.
 
 Revision B's worst tree pin is a sink, ``bus_data[66]`` (59.6 ps at TT against the limit of 60 ps), which
@@ -97,14 +97,14 @@ Router markers, DRC             0, 0               0, 0               0, 0      
 Worst signal slew, SS (ps)      254                235                319                307
 Clock-pin slew, TT (ps)         24.6               31.2               71.3               59.6
 Port skew, worst (ps)           11.6               11.1               44.8               31.0
-Mutants, control mutants        30 of 30, 20 of 20 30 of 30, 20 of 20 29 of 30, 20 of 20          29 of 30, 20 of 20
+Mutants, control mutants        30 of 30, 20 of 20 30 of 30, 20 of 20 29 of 30, 20 of 20 29 of 30, 20 of 20
 =============================== ================== ================== ================== ==================
 
-The base top fails ``slack`` (hold at FF, -0.4 ps from ``attr_data[2]`` to
-``u_merge.gen_skid[3].word[55]/SI`` in both modes, 1 of 12,675 endpoints) and ``clocks`` (slew at TT, 71.3 ps on
-``bus_data[69]``, 1 of 5,262 pins), and passes every other check. The slices' sign-offs read "not applicable" for frozen, antenna, rebuilt, levels, faults and record (the
-``--record`` run writes the rows rather than comparing them), the tops' for frozen, antenna, rebuilt, faults
-and record.
+The base top fails ``slack`` (hold at FF, -0.4 ps from ``attr_data[2]`` to ``u_merge.gen_skid[3].word[55]/SI``
+in both modes, 1 of 12,675 endpoints) and ``clocks`` (slew at TT, 71.3 ps on ``bus_data[69]``, 1 of 5,262
+pins), and passes every other check. The slices' sign-offs read "not applicable" for frozen, antenna, rebuilt,
+levels, faults and record (the ``--record`` run writes the rows rather than comparing them), the tops' for
+frozen, antenna, rebuilt, faults and record.
 
 Pin comparison
 --------------
