@@ -186,17 +186,22 @@ foreach iterm $flop_pins {
     }
     dict lappend bins [format "%d_%d" [expr {int($x / ($bin_width * $micron))}] $tier] $iterm
 }
-set bin_roots {}
-dict for {key pins} $bins {
+
+# Centroid of the pins' instances, in um
+proc centroid_um {iterms} {
+    global micron
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm $pins {
+    foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $pins] / $micron}]
-    set y [expr {$sum_y / [llength $pins] / $micron}]
+    return [list [expr {$sum_x / [llength $iterms] / $micron}] [expr {$sum_y / [llength $iterms] / $micron}]]
+}
+set bin_roots {}
+dict for {key pins} $bins {
+    lassign [centroid_um $pins] x y
     set tier [lindex [split $key _] 1]
     lassign [nearest_tap [dict get $taps $tier] $x] nearest_x tap
     set net [add_path clk_strip_bin$key $trunk_buffer $nearest_x [dict get $tap_y $tier] $x $y $tap]
@@ -293,6 +298,72 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set crowded_count [split_far_groups $crowded crowded_split]
 puts "top_clock: $crowded_count crowded tree nets split"
+
+# Split the wide leaf nets
+# The tree builder's last cluster of a tree can take the sinks left over by the others: leaf 12 of the
+# dealer's data clock spread its 20 flops over 85 um (half the perimeter of their box) on both tops in
+# release-1.6, and bus_data[69] read 71.3 ps of clock-pin slew at TT on the base top (59.6 on revision B),
+# where no other leaf read over 47.4. A leaf net whose flops span more than max_leaf_span gives the flops
+# beyond its median along the box's longer side to a new leaf buffer of the same cell on the same input net,
+# so that they keep their depth, and each buffer stands at the centroid of its half.
+set wide_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input [$leaf_buffer findITerm A]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            set pure 0
+            break
+        }
+        lappend sinks $iterm
+    }
+    if {!$pure || [llength $sinks] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+    set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$dx + $dy <= $max_leaf_span} {
+        continue
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
+    set ordered [lmap pair [lsort -integer -index 1 $keyed] {lindex $pair 0}]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    incr wide_count
+    lassign [centroid_um $far] far_x far_y
+    set far_net [add_buffer clk_wide_$wide_count [[$leaf_buffer getMaster] getName] $far_x $far_y [$input getNet]]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    lassign [centroid_um $near] near_x near_y
+    $leaf_buffer setLocation [expr {round($near_x * $micron)}] [expr {round($near_y * $micron)}]
+    puts [format "top_clock: %s spans %.1f um, %d of its %d flops moved to clk_wide_%d" [$net getName] \
+        [expr {$dx + $dy}] [llength $far] [llength $sinks] $wide_count]
+}
+puts "top_clock: $wide_count wide leaf nets split"
 
 # Time against the built tree
 set ::clock_tree_built 1

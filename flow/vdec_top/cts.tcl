@@ -53,6 +53,10 @@ set cluster_diameter 40
 set bin_width 68.0
 # A tree net with more tree buffers than this has its farther half split off (flow/top_clock.tcl)
 set max_tree_fanout 12
+# A leaf net whose flops span more than this in um, half the perimeter of their box, is split in two
+# (flow/top_clock.tcl). In release-1.6 the next widest leaf after the one that broke the slew limit spanned
+# 85.8 um and read 47.4 ps at TT, and three leaves of the base top and two of revision B's spanned over 60.
+set max_leaf_span 60.0
 
 # Slice insertion delay at SS in ps, the mean over the slice's flops from its own clock check
 # (slice-base-make-8, slice-b-make-10). The slow view's clock tree paths start at a clock gate, 137.7 ps,
