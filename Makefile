@@ -57,7 +57,9 @@ build/lib/unpacked:
 	touch $@
 
 # Each stage's stamp holds the content of its inputs, and the stage runs again only when that changes. A stamp
-# depends on the stage before it, so that it reads that stage's new output rather than the old one.
+# depends on the stage before it, so that it reads that stage's new output rather than the old one. A stage's
+# output depends on its stamp alone and on its inputs only for their order, so that an input written again with
+# the same content, such as a slice's abstract, runs nothing again.
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
@@ -65,7 +67,7 @@ synth: $(SYNTH_DIR)/synth.v
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@flow/stamp.sh $@ flow/synth.tcl flow/platform.tcl flow/abc.script flow/$(LEVEL)/synthesis.tcl $(RTL_FILES)
 
-$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp build/lib/unpacked
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.stamp | build/lib/unpacked
 	LEVEL=$(LEVEL) OUT_DIR=$(SYNTH_DIR) DESIGN_JSON=$(DESIGN_JSON) \
 		$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 	grep -A60 "=== design hierarchy ===\|Chip area" $(SYNTH_DIR)/synth_stat.txt | grep -E "cells|Chip area" | tail -3
@@ -77,7 +79,7 @@ $(BUILD_DIR)/floorplan.stamp: FORCE $(SYNTH_DIR)/synth.v $(BLOCK_VIEWS)
 	@flow/stamp.sh $@ $(SYNTH_DIR)/synth.v $(COMMON_TCL) $(BLOCK_VIEWS) flow/floorplan.tcl flow/pins.tcl \
 		flow/scan_swap.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp $(SYNTH_DIR)/synth.v $(BLOCK_VIEWS)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp | $(SYNTH_DIR)/synth.v $(BLOCK_VIEWS)
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) NETLIST=$(SYNTH_DIR)/synth.v \
 		$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
@@ -87,7 +89,7 @@ pdn: $(BUILD_DIR)/pdn.odb
 $(BUILD_DIR)/pdn.stamp: FORCE $(BUILD_DIR)/floorplan.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/floorplan.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/pdn.tcl flow/$(LEVEL)/pdn.tcl
 
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp | $(BUILD_DIR)/floorplan.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
 
 # Global placement and scan chains
@@ -96,7 +98,7 @@ global: $(BUILD_DIR)/global.odb
 $(BUILD_DIR)/global.stamp: FORCE $(BUILD_DIR)/pdn.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/pdn.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/global.tcl flow/scan_stitch.tcl
 
-$(BUILD_DIR)/global.odb: $(BUILD_DIR)/global.stamp $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/global.odb: $(BUILD_DIR)/global.stamp | $(BUILD_DIR)/pdn.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/global.tcl 2>&1 | tee $(BUILD_DIR)/global.log
 
 # Repair and detailed placement
@@ -105,7 +107,7 @@ place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/global.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/global.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/place.tcl
 
-$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp $(BUILD_DIR)/global.odb
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp | $(BUILD_DIR)/global.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 
 # Clock tree and repair at both corners
@@ -114,7 +116,7 @@ cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/placed.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/placed.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(CTS_INPUTS) flow/$(LEVEL)/cts.tcl
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/placed.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp | $(BUILD_DIR)/placed.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(BUILD_DIR)/cts.log
 
 # Global route and repair
@@ -124,7 +126,7 @@ $(BUILD_DIR)/groute.stamp: FORCE $(BUILD_DIR)/cts.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/cts.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/ports.tcl flow/eco_common.tcl \
 		flow/clock_split.tcl flow/global_route.tcl flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl
 
-$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.stamp | $(BUILD_DIR)/cts.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/clock_split.tcl 2>&1 | tee $(BUILD_DIR)/clock_split.log
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/global_route.log
 
@@ -135,7 +137,7 @@ $(BUILD_DIR)/route.stamp: FORCE $(BUILD_DIR)/groute.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/groute.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/detail_route.tcl \
 		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp $(BUILD_DIR)/groute.odb
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp | $(BUILD_DIR)/groute.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/detail_route.log
 
 # Timing, slew and hold ECO on the routed database, a mending round on its extraction, then flavour swaps
@@ -145,7 +147,7 @@ $(BUILD_DIR)/eco.stamp: FORCE $(BUILD_DIR)/route.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/route.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/ports.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_mend.tcl flow/eco_reference.tcl flow/eco_swap.tcl \
 		flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/eco.tcl
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/route.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(BUILD_DIR)/eco_mend.log
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_reference.tcl 2>&1 | tee $(BUILD_DIR)/eco_reference.log
@@ -157,7 +159,7 @@ eco-hold: $(BUILD_DIR)/eco_hold.odb
 $(BUILD_DIR)/eco_hold.stamp: FORCE $(BUILD_DIR)/eco.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/eco.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl flow/eco_hold.tcl flow/$(LEVEL)/cts.tcl
 
-$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp | $(BUILD_DIR)/eco.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD_DIR)/eco_hold.log
 
 # Final database, DEF, netlist, SPEF and GDS
@@ -167,7 +169,7 @@ $(BUILD_DIR)/finish.stamp: FORCE $(BUILD_DIR)/eco_hold.odb
 	@flow/stamp.sh $@ $(BUILD_DIR)/eco_hold.odb $(COMMON_TCL) $(BLOCK_VIEWS) flow/corners.tcl $(FINISH_SCRIPT) flow/stream.py \
 		flow/$(LEVEL)/route.tcl
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/eco_hold.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/eco_hold.odb
 	LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) $(OPENROAD) $(FINISH_SCRIPT) 2>&1 | tee $(BUILD_DIR)/finish.log
 
 # Clock tree of a final level: skew, insertion delay, RAM or slice clock offset (ps) and clock-pin slew at TT
@@ -224,7 +226,7 @@ abstract: $(BUILD_DIR)/abstract/vdec_slice.lef
 $(BUILD_DIR)/abstract.stamp: FORCE $(ABSTRACT_INPUTS)
 	@flow/stamp.sh $@ $(ABSTRACT_INPUTS) $(COMMON_TCL) flow/abstract.tcl
 
-$(BUILD_DIR)/abstract/vdec_slice.lef: $(BUILD_DIR)/abstract.stamp $(ABSTRACT_INPUTS)
+$(BUILD_DIR)/abstract/vdec_slice.lef: $(BUILD_DIR)/abstract.stamp | $(ABSTRACT_INPUTS)
 	mkdir -p $(BUILD_DIR)/abstract
 	for role in slow typical fast; do \
 		LEVEL=$(LEVEL) REV=$(REV) OUT_DIR=$(BUILD_DIR) CORNER_ROLE=$$role VDEC_ABSTRACT=1 ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
