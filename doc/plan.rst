@@ -395,6 +395,16 @@ buffer on the level above, so that it keeps its count of buffers from the root; 
 routes and repairs the changed tree, and at its end splits once more what its own route left over the limit,
 with an incremental route and no repair after it. The trials are in ``runs/top-b-fix.rst``.
 
+The tree builder clusters the top's flops 20 to a leaf buffer within 40 um, but the last cluster of a gated
+tree can take the flops that the others left. In release 1.6 (run ``release-1.6``) leaf 12 of the dealer's
+data clock spread its 20 flops over 85 um (half the perimeter of their box) on both tops, and its sink
+``bus_data[69]`` read 71.3 ps of clock pin slew at TT on the base top (59.6 ps on revision B's), where no
+other leaf of the base top read over 47.4 ps. The tree stage therefore splits each leaf net whose flops span
+more than 60 um: the flops beyond the median along the box's longer side move to a new leaf buffer of the
+same cell on the same input net, so that they keep their depth, and each of the two buffers stands at the
+centroid of its half, before the groups are padded to one latency. On the placed databases of release 1.6
+three leaves of the base top and two of revision B's spanned over 60 um.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -580,6 +590,21 @@ setup fell from +15.5 to +10.7 ps, and the flat check passed with 0.5 ps of hold
 ``top-b-ecofix-1``) sign-off's slack check read +4.0 ps of hold. The allowance applies to the base top as
 well: in release 1.2 (run ``release-1.2``) its offset read -3.0 ps and the stage slowed 3 cells on port paths
 under its 15.0 ps target, where release 1.1's base top had none under 5 ps.
+
+Last hold stage
+~~~~~~~~~~~~~~~
+
+The last hold stage of both levels (``flow/eco_hold.tcl``) follows the last route, so it repairs what remains
+under 0 ps with flavour swaps, which share footprint and pins. For each such endpoint it tries every flavour of
+the capturing register, then every flavour of the launching register, then each faster flavour of the
+capturing register's clock driver, which clocks it earlier; it stops once the endpoint meets hold. A swap is
+kept only where the endpoint gains, neither the worst nor the total hold slack falls and setup stays over its
+floor. The clock driver takes no slower flavour, which would slow the edges at its pins. On release 1.6's base
+top the earlier stage, with the capturing register alone, left a scan link at -0.397 ps from ``attr_data[2]``
+(an R register, the slowest flavour) into ``u_merge.gen_skid[3].word[55]``. Run on that stage's input (run
+``release-1.6-hold-trial``, commit c187138), the new stage found no register flavour that gained and took the
+link to +1.899 ps with the SL flavour of its leaf buffer, ``clkbuf_leaf_12_u_merge.gen_skid[3].entry_clk``,
+with setup unchanged at +8.9 ps at the flow's extraction. Sign-off did not read that database.
 
 Verification
 ------------

@@ -173,4 +173,5 @@ release-1.6-vdec_slice-base final          +13.3     0         +7.2  --       0 
 release-1.6-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
 release-1.6-vdec_top-base   final          +9.9      0         -0.4  --       0   104,707    FAIL slack, clocks
 release-1.6-vdec_top-b      final          +16.6     0         +1.8  --       0   99,429     recorded, PASS
+release-1.6-hold-trial      hold stage     +8.9      0         +1.9  --       --  --         leaf buffer to SL
 =========================== ============== ========= ========= ===== ======== === ========== ==================
