@@ -273,32 +273,32 @@ routed slice), so the top's timing models, its insertion delay and its figures f
 slices are estimates as well. ``make check-flat-timing`` times the top again with each slice as its netlist and
 parasitics. The port slack rests on neither, since the port paths stay in the top's own logic.
 
-.. |figure_run| replace:: release-1.6
-.. |core_insertion_SS| replace:: 668.4 ps
-.. |core_insertion_TT| replace:: 509.0 ps
-.. |core_insertion_FF| replace:: 418.8 ps
-.. |ring_insertion_SS| replace:: 427.3 ps
-.. |ring_insertion_TT| replace:: 327.8 ps
-.. |ring_insertion_FF| replace:: 273.5 ps
+.. |figure_run| replace:: release-1.7
+.. |core_insertion_SS| replace:: 648.8 ps
+.. |core_insertion_TT| replace:: 491.5 ps
+.. |core_insertion_FF| replace:: 402.9 ps
+.. |ring_insertion_SS| replace:: 425.5 ps
+.. |ring_insertion_TT| replace:: 326.1 ps
+.. |ring_insertion_FF| replace:: 271.7 ps
 .. |chain0_length| replace:: 6,097
 .. |chain1_length| replace:: 6,098
 .. |chain2_length| replace:: 6,097
 .. |chain3_length| replace:: 6,098
 .. |chain4_length| replace:: 164
-.. |slack_read_data_setup| replace:: +9.9 ps
-.. |slack_read_data_hold| replace:: +6.1 ps
-.. |slack_address_setup| replace:: +28.8 ps
-.. |slack_address_hold| replace:: +11.8 ps
-.. |slack_descriptor_setup| replace:: +203.0 ps
-.. |slack_descriptor_hold| replace:: +17.7 ps
-.. |slack_attribute_setup| replace:: +96.2 ps
-.. |slack_attribute_hold| replace:: +4.6 ps
-.. |slack_ring_setup| replace:: +5,154.1 ps
-.. |slack_ring_hold| replace:: +13.5 ps
-.. |slack_status_setup| replace:: +212.5 ps
-.. |slack_status_hold| replace:: +50.5 ps
-.. |slack_ring_scan_setup| replace:: +4,540.9 ps
-.. |slack_ring_scan_hold| replace:: +157.4 ps
+.. |slack_read_data_setup| replace:: +10.9 ps
+.. |slack_read_data_hold| replace:: +19.5 ps
+.. |slack_address_setup| replace:: +46.1 ps
+.. |slack_address_hold| replace:: +18.7 ps
+.. |slack_descriptor_setup| replace:: +229.8 ps
+.. |slack_descriptor_hold| replace:: +15.2 ps
+.. |slack_attribute_setup| replace:: +61.4 ps
+.. |slack_attribute_hold| replace:: +6.5 ps
+.. |slack_ring_setup| replace:: +5,150.5 ps
+.. |slack_ring_hold| replace:: +15.0 ps
+.. |slack_status_setup| replace:: +216.4 ps
+.. |slack_status_hold| replace:: +63.0 ps
+.. |slack_ring_scan_setup| replace:: +4,520.8 ps
+.. |slack_ring_scan_hold| replace:: +174.3 ps
 .. |drop_top_VDD| replace:: 1.72%
 .. |drop_top_VSS| replace:: 1.72%
 .. |drop_slice_VDD| replace:: 0.45%

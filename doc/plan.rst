@@ -402,8 +402,11 @@ data clock spread its 20 flops over 85 um (half the perimeter of their box) on b
 other leaf of the base top read over 47.4 ps. The tree stage therefore splits each leaf net whose flops span
 more than 60 um: the flops beyond the median along the box's longer side move to a new leaf buffer of the
 same cell on the same input net, so that they keep their depth, and each of the two buffers stands at the
-centroid of its half, before the groups are padded to one latency. On the placed databases of release 1.6
-three leaves of the base top and two of revision B's spanned over 60 um.
+centroid of its half, before the groups are padded to one latency. In release 1.7 (run ``release-1.7``) it
+split three leaves of the base top and two of revision B's, and sign-off read the worst register clock pin at
+41.7 and 43.1 ps at TT. The base top's own check still read 62.8 ps at TT on the inputs of two leaf buffers of
+the dealer's data clock, which hang on one tree net whose eight leaf buffers span 88.7 um; no stage splits
+such a net of leaf buffers (``runs/release-1.7.rst``).
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

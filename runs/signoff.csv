@@ -32,35 +32,35 @@ vdec_slice-base,wire_length_um,146630
 vdec_top-b,bench_components_per_cycle,8
 vdec_top-b,bench_first_beat_latency_cycles,21
 vdec_top-b,bench_long_field_components_per_cycle,1
-vdec_top-b,cell_area_um2,5272.83
+vdec_top-b,cell_area_um2,5273.64
 vdec_top-b,core_area_um2,126180
 vdec_top-b,die_area_um2,128750
 vdec_top-b,excepted_endpoints,370
 vdec_top-b,exceptions,11
-vdec_top-b,hold_slack_ns,0.00183
+vdec_top-b,hold_slack_ns,0.005002
 vdec_top-b,max_delays_ns,1
 vdec_top-b,period_ns,1.176
-vdec_top-b,power_mw,363.602
-vdec_top-b,setup_slack_ns,0.016574
+vdec_top-b,power_mw,363.616
+vdec_top-b,setup_slack_ns,0.01158
 vdec_top-b,synth_cells,27886
 vdec_top-b,timed_endpoints,26089
-vdec_top-b,wire_length_um,828384
+vdec_top-b,wire_length_um,828917
 vdec_top-base,bench_components_per_cycle,8
 vdec_top-base,bench_first_beat_latency_cycles,21
 vdec_top-base,bench_long_field_components_per_cycle,1
-vdec_top-base,cell_area_um2,5131.43
+vdec_top-base,cell_area_um2,5209.73
 vdec_top-base,core_area_um2,132825
 vdec_top-base,die_area_um2,135526
 vdec_top-base,excepted_endpoints,370
 vdec_top-base,exceptions,11
-vdec_top-base,hold_slack_ns,-0.000397
+vdec_top-base,hold_slack_ns,0.004276
 vdec_top-base,max_delays_ns,1
 vdec_top-base,period_ns,1.176
-vdec_top-base,power_mw,362.906
-vdec_top-base,setup_slack_ns,0.009855
+vdec_top-base,power_mw,362.95
+vdec_top-base,setup_slack_ns,0.008259
 vdec_top-base,synth_cells,27886
 vdec_top-base,timed_endpoints,26089
-vdec_top-base,wire_length_um,846327
+vdec_top-base,wire_length_um,847095
 vdec_top_eco-b,bench_components_per_cycle,8
 vdec_top_eco-b,bench_first_beat_latency_cycles,21
 vdec_top_eco-b,bench_long_field_components_per_cycle,1

@@ -174,4 +174,10 @@ release-1.6-vdec_slice-b    final          +54.8     0         +8.1  --       0 
 release-1.6-vdec_top-base   final          +9.9      0         -0.4  --       0   104,707    FAIL slack, clocks
 release-1.6-vdec_top-b      final          +16.6     0         +1.8  --       0   99,429     recorded, PASS
 release-1.6-hold-trial      hold stage     +8.9      0         +1.9  --       --  --         leaf buffer to SL
+release-1.7-top-base        final, flow    +5.6      0         +4.3  --       0   104,786    tree-pin slew 62.8
+release-1.7-top-b           final, flow    +10.4     0         +5.0  --       0   99,429     164 cells to SL
+release-1.7-vdec_slice-base final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
+release-1.7-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
+release-1.7-vdec_top-base   final          +8.3      0         +4.3  --       0   104,786    recorded, PASS
+release-1.7-vdec_top-b      final          +11.6     0         +5.0  --       0   99,429     recorded, PASS
 =========================== ============== ========= ========= ===== ======== === ========== ==================
