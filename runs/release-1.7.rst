@@ -18,7 +18,8 @@ link to a folder under ``/var/cache``, with the thread counts that the flow pins
 with a copy of release 1.6's ``lib``, ``top_rtl``, ``vdec_slice`` and ``vdec_top`` folders (not its sign-off
 folders), so the content stamps kept every stage whose inputs are unchanged: the synthesis of both levels,
 every stage of both slices, and both tops up to placement. Both tops were built again from their clock tree
-stage. Every sign-off and own check of every level ran again.
+stage. Every sign-off and own check of every level ran again. The slices' final files are those that the
+stopped first start (below) wrote again from release 1.6's unchanged ECO databases.
 
 Invocation
 ----------
@@ -110,7 +111,7 @@ Every sign-off passed. The slices' sign-offs read "not applicable" for frozen, a
 faults and record (the ``--record`` run writes the rows rather than comparing them), the tops' for frozen,
 antenna, rebuilt, faults and record. The slices' figures equal release 1.6's, on the same databases. The
 tops' worst clock pins are ``bus_data[69]`` and ``bus_data[66]``, sinks of the dealer's data clock, which
-read 71.3 and 59.6 ps in release 1.6. The top's surviving mutant is row M-1 of ``doc/design_review.rst``.
+read 71.3 and 59.6 ps in release 1.6. The top's surviving mutant is row M-1 of the Design review.
 
 Pin comparison
 --------------
