@@ -180,4 +180,6 @@ release-1.7-vdec_slice-base final          +13.3     0         +7.2  --       0 
 release-1.7-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
 release-1.7-vdec_top-base   final          +8.3      0         +4.3  --       0   104,786    recorded, PASS
 release-1.7-vdec_top-b      final          +11.6     0         +5.0  --       0   99,429     recorded, PASS
+bench-body-credit-before    bench, RTL     --        --        --    --       --  --         longfields fails
+bench-body-credit           function, RTL  --        --        --    --       --  --         pass, 29 of 30
 =========================== ============== ========= ========= ===== ======== === ========== ==================

@@ -17,6 +17,7 @@ module attribute_checker (
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
+  localparam int READY_HELD = 3;
 
   // Settings, written by the test program
   logic enable = 1'b0;
@@ -163,6 +164,7 @@ module attribute_checker (
         ready_run--;
         ready = ready_level;
       end
+      READY_HELD: ready = 1'b0;
       default: ready = 1'b1;
     endcase
     attr_ready <= ready;

@@ -35,6 +35,7 @@ package bench_pkg;
   localparam int PROFILE_PILED = 3;
   localparam int PROFILE_LATE = 4;
   localparam int PROFILE_PROMPT = 5;
+  localparam int PROFILE_HELD = 6;
 
   // Ring registers
   localparam logic [15:0] REG_ID = 16'h0000;

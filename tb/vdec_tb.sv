@@ -508,12 +508,12 @@ module vdec_tb;
         memory.ar_delay = 12;
         attributes.ready_mode = 0;
       end
-      PROFILE_PROMPT: begin
+      PROFILE_PROMPT, PROFILE_HELD: begin
         memory.latency_min = 1;
         memory.latency_max = 1;
         memory.ar_stall_percent = 0;
         memory.r_stall_percent = 0;
-        attributes.ready_mode = 0;
+        attributes.ready_mode = (profile == PROFILE_HELD) ? 3 : 0;
       end
       default: ;
     endcase
@@ -843,9 +843,39 @@ module vdec_tb;
     write_error_mask(kept);
   endtask
 
+  // Hold the sink low until no R beat has come for 100 cycles, then open it for 4 to 48 cycles, until the phase's
+  // reads are done. Each hold that ends with reads left has stopped the fetch at the credit limits of slices
+  // whose decoders have stalled behind full output buffers.
+  task automatic hold_sink(input int phase);
+    longint quiet;
+    int reads_seen;
+    int holds;
+    holds = 0;
+    while (memory.beat_count - reads_before < phase_reads(phase)) begin
+      attributes.ready_mode = 3;
+      quiet = 0;
+      reads_seen = memory.beat_count;
+      while (quiet < 100) begin
+        @(negedge core_clk);
+        quiet = (memory.beat_count == reads_seen) ? quiet + 1 : 0;
+        reads_seen = memory.beat_count;
+      end
+      if (memory.beat_count - reads_before < phase_reads(phase))
+        holds++;
+      attributes.ready_mode = 0;
+      wait_edges(4 + random_below(random_state, 45));
+    end
+    note($sformatf("[edge %0d] %s: %0d holds of the sink with reads left, %0d attribute beats still to come",
+                   core_edge, test_name, holds, attributes.beats_left()));
+    if (holds == 0)
+      fail($sformatf("phase %0d read all its beats in its first hold of the sink, so no body ring filled", phase));
+  endtask
+
   task automatic run_phases();
     for (int phase = 0; phase < phase_count; phase++) begin
       start_phase(phase);
+      if (phase_profile(phase) == PROFILE_HELD)
+        hold_sink(phase);
       finish_phase(phase);
     end
   endtask
@@ -1776,7 +1806,7 @@ module vdec_tb;
       "longfields": begin
         memory.latency_min = 100;
         memory.latency_max = 100;
-        watchdog_edges = 30000;
+        watchdog_edges = 60000;
       end
       "boundaries": begin
         memory.latency_min = 40;

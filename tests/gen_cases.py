@@ -42,6 +42,7 @@ PROFILE_STARVED = 2
 PROFILE_PILED = 3
 PROFILE_LATE = 4
 PROFILE_PROMPT = 5
+PROFILE_HELD = 6
 
 # Phases that the testbench can hold
 PHASE_DEPTH = 20
@@ -905,6 +906,16 @@ def longfields():
     # are read after the block's attribute beat has left, while status_busy must stay low
     case.phase(profile=PROFILE_LATE, busy_trace=True)
     case.add([block(3, 7, 0, 0, 0, zero, [0], length=34)], 1, 0)
+
+    # Last, the sink held low until R is quiet and then opened for a few cycles, over and over, so that the body
+    # rings fill to their credit limit behind stalled decoders, each time at another point of the body. Bodies
+    # of 27 to 34 beats start at random beats of a 128-byte line, so the chunk that meets the limit takes every
+    # size. A beat fetched past the limit would overwrite one that the decoder has not read.
+    case.phase(profile=PROFILE_HELD)
+    specs = flow.blocks(2, 4, 64, lambda: rng.choice((200, 224, 240, 256)), 0, deltas=wide)
+    for index, spec in enumerate(specs):
+        spec["offset"] = 40 * index + rng.randrange(4)
+    case.add(specs, 8, 0)
     case.write()
 
 
