@@ -299,71 +299,117 @@ foreach net [[ord::get_db_block] getNets] {
 set crowded_count [split_far_groups $crowded crowded_split]
 puts "top_clock: $crowded_count crowded tree nets split"
 
-# Split the wide leaf nets
-# The tree builder's last cluster of a tree can take the sinks left over by the others: leaf 12 of the
-# dealer's data clock spread its 20 flops over 85 um (half the perimeter of their box) on both tops in
-# release-1.6, and bus_data[69] read 71.3 ps of clock-pin slew at TT on the base top (59.6 on revision B),
-# where no other leaf read over 47.4. A leaf net whose flops span more than max_leaf_span gives the flops
-# beyond its median along the box's longer side to a new leaf buffer of the same cell on the same input net,
-# so that they keep their depth, and each buffer stands at the centroid of its half.
-set wide_count 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-        continue
-    }
-    set leaf_buffer [$driver getInst]
-    set input [$leaf_buffer findITerm A]
-    if {![string match BUF* [[$leaf_buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
-        continue
-    }
-    set sinks {}
-    set pure 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-            set pure 0
-            break
-        }
-        lappend sinks $iterm
-    }
-    if {!$pure || [llength $sinks] < 2} {
-        continue
-    }
+# Split a clock net's loads in two halves along the longer side of their box
+# The loads beyond the median go to a new buffer of the driver's cell on the driver's input net, so that they
+# keep their depth, and each buffer stands at the centroid of its half. Returns the span in um, half the
+# perimeter of the loads' box, or 0 where the net is within the span given and is left as it is.
+proc split_in_halves {net loads max_span name} {
+    global block micron
+    set driver [[$net getFirstOutput] getInst]
     set xs {}
     set ys {}
-    foreach iterm $sinks {
+    foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
     }
     set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
     set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-    if {$dx + $dy <= $max_leaf_span} {
-        continue
+    if {$dx + $dy <= $max_span} {
+        return 0
     }
     set axis [expr {$dx >= $dy ? 0 : 1}]
-    set keyed [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
+    set keyed [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
     set ordered [lmap pair [lsort -integer -index 1 $keyed] {lindex $pair 0}]
     set half [expr {[llength $ordered] / 2}]
     set near [lrange $ordered 0 [expr {$half - 1}]]
     set far [lrange $ordered $half end]
-    incr wide_count
     lassign [centroid_um $far] far_x far_y
-    set far_net [add_buffer clk_wide_$wide_count [[$leaf_buffer getMaster] getName] $far_x $far_y [$input getNet]]
+    set far_net [add_buffer $name [[$driver getMaster] getName] $far_x $far_y [[$driver findITerm A] getNet]]
     foreach iterm $far {
         $iterm disconnect
         $iterm connect $far_net
     }
     lassign [centroid_um $near] near_x near_y
-    $leaf_buffer setLocation [expr {round($near_x * $micron)}] [expr {round($near_y * $micron)}]
-    puts [format "top_clock: %s spans %.1f um, %d of its %d flops moved to clk_wide_%d" [$net getName] \
-        [expr {$dx + $dy}] [llength $far] [llength $sinks] $wide_count]
+    $driver setLocation [expr {round($near_x * $micron)}] [expr {round($near_y * $micron)}]
+    puts [format "top_clock: %s spans %.1f um, %d of its %d loads moved to %s" [$net getName] [expr {$dx + $dy}] \
+        [llength $far] [llength $loads] $name]
+    return [expr {$dx + $dy}]
+}
+
+# Return the clock net's loads if each is a pin that the pattern takes, else an empty list
+# A net qualifies only when a buffer with a connected input drives it.
+proc pure_loads {net pattern} {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        return {}
+    }
+    set input [[$driver getInst] findITerm A]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp $pattern "[$master getName]/[[$iterm getMTerm] getName]"]} {
+            return {}
+        }
+        lappend loads $iterm
+    }
+    if {[llength $loads] < 2} {
+        return {}
+    }
+    return $loads
+}
+
+# Split the wide leaf nets
+# The tree builder's last cluster of a tree can take the sinks left over by the others: leaf 12 of the
+# dealer's data clock spread its 20 flops over 85 um (half the perimeter of their box) on both tops in
+# release-1.6, and bus_data[69] read 71.3 ps of clock-pin slew at TT on the base top (59.6 on revision B),
+# where no other leaf read over 47.4. A leaf net whose flops span more than max_leaf_span is split in halves.
+set wide_count 0
+foreach net [$block getNets] {
+    set loads [pure_loads $net {^(?!(BUF|INV|ICG))[^/]*/CLK$}]
+    if {[llength $loads] && [split_in_halves $net $loads $max_leaf_span clk_wide_[expr {$wide_count + 1}]] > 0} {
+        incr wide_count
+    }
 }
 puts "top_clock: $wide_count wide leaf nets split"
+
+# Split the wide tree nets
+# A net of the tree builder's buffers can span as far as a leaf: in release-1.7 the BUFx16f driver of
+# clknet_1_0_0_u_dealer.data_clk fed eight leaf buffers over 88.7 um with itself, and two of them read 62.8
+# and 62.7 ps of input slew at TT on the base top, where the first route before the global route read them
+# under its bar. A net of tree_span_loads or more buffer loads whose driver the tree builder or this stage
+# placed, and whose loads span more than max_tree_span, is split in halves. A net of fewer loads is left
+# whole, since a half of one load would only move its wire to the net above. The split is repeated on the
+# new halves and on the nets above, which each split gives a load. Nets that the trunk and the bin paths drive
+# are left as they are: a new buffer beside a bin root would bypass the bin's pad point.
+set span_count 0
+for {set pass 1} {$pass <= $tree_span_passes} {incr pass} {
+    set split_in_pass 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(clkbuf_|crowded_split_|clk_span_)} [[$driver getInst] getName]]} {
+            continue
+        }
+        set loads [pure_loads $net {^(BUF|INV)[^/]*/A$}]
+        if {[llength $loads] >= $tree_span_loads && [split_in_halves $net $loads $max_tree_span clk_span_[expr {$span_count + 1}]] > 0} {
+            incr span_count
+            incr split_in_pass
+        }
+    }
+    if {!$split_in_pass} {
+        break
+    }
+}
+if {$split_in_pass} {
+    error "top_clock: pass $tree_span_passes, the last, still split tree nets wider than $max_tree_span um"
+}
+puts "top_clock: $span_count wide tree nets split"
 
 # Time against the built tree
 set ::clock_tree_built 1

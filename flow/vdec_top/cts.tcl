@@ -57,6 +57,13 @@ set max_tree_fanout 12
 # (flow/top_clock.tcl). In release-1.6 the next widest leaf after the one that broke the slew limit spanned
 # 85.8 um and read 47.4 ps at TT, and three leaves of the base top and two of revision B's spanned over 60.
 set max_leaf_span 60.0
+# A net of tree buffers whose loads span more than this in um is split in two, as often as
+# tree_span_passes allows (flow/top_clock.tcl). In release-1.7 the base top's widest, with its driver, spanned
+# 88.7 um and read 62.8 ps at TT on two loads; the next widest spanned 75.8 um and read 35.8 ps. The bar stands
+# well under 88.7 um, since legalization and repair move the buffers after this stage.
+set max_tree_span 70.0
+set tree_span_loads 4
+set tree_span_passes 4
 
 # Slice insertion delay at SS in ps, the mean over the slice's flops from its own clock check
 # (slice-base-make-8, slice-b-make-10). The slow view's clock tree paths start at a clock gate, 137.7 ps,
