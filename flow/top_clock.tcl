@@ -383,17 +383,29 @@ puts "top_clock: $wide_count wide leaf nets split"
 # A net of the tree builder's buffers can span as far as a leaf: in release-1.7 the BUFx16f driver of
 # clknet_1_0_0_u_dealer.data_clk fed eight leaf buffers over 88.7 um with itself, and two of them read 62.8
 # and 62.7 ps of input slew at TT on the base top, where the first route before the global route read them
-# under its bar. A net of tree_span_loads or more buffer loads whose driver the tree builder or this stage
-# placed, and whose loads span more than max_tree_span, is split in halves. A net of fewer loads is left
-# whole, since a half of one load would only move its wire to the net above. The split is repeated on the
-# new halves and on the nets above, which each split gives a load. Nets that the trunk and the bin paths drive
-# are left as they are: a new buffer beside a bin root would bypass the bin's pad point.
+# under its bar. A net of tree_span_loads or more buffer loads whose loads span more than max_tree_span is
+# split in halves, where the tree builder or this stage placed both its driver and the driver of the net
+# above. A net of fewer loads is left whole, since a half of one load would only move its wire to the net
+# above. A tree's first net is left whole, since the new buffer and the moved driver would lengthen the
+# clock gate's or the bin root's output net: in the first build with this split, the root net of the merge's
+# gated clock was split and the first route read 266.6 ps of input slew at SS on both of its buffers. Nets
+# that the trunk and the bin paths drive are left as they are too: a new buffer beside a bin root would
+# bypass the bin's pad point. The split is repeated on the new halves and on the nets above.
+proc tree_buffer_net {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [regexp {^(clkbuf_|crowded_split_|clk_span_)} [[$driver getInst] getName]] &&
+        [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+}
 set span_count 0
 for {set pass 1} {$pass <= $tree_span_passes} {incr pass} {
     set split_in_pass 0
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(clkbuf_|crowded_split_|clk_span_)} [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || ![tree_buffer_net $net]} {
+            continue
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper eq "NULL" || ![tree_buffer_net $upper]} {
             continue
         }
         set loads [pure_loads $net {^(BUF|INV)[^/]*/A$}]

@@ -59,9 +59,10 @@ set max_tree_fanout 12
 set max_leaf_span 60.0
 # A net of tree buffers whose loads span more than this in um is split in two, as often as
 # tree_span_passes allows (flow/top_clock.tcl). In release-1.7 the base top's widest, with its driver, spanned
-# 88.7 um and read 62.8 ps at TT on two loads; the next widest spanned 75.8 um and read 35.8 ps. The bar stands
-# well under 88.7 um, since legalization and repair move the buffers after this stage.
-set max_tree_span 70.0
+# 88.7 um and read 62.8 ps at TT on two loads; the next widest spanned 75.8 um and read 35.8 ps. At the tree
+# stage the same nets' loads span 88.6 and 75.7 um on the base top and 86.6 um on revision B's (run
+# release-1.8-try), so the bar stands between them.
+set max_tree_span 80.0
 set tree_span_loads 4
 set tree_span_passes 4
 
