@@ -407,13 +407,16 @@ split three leaves of the base top and two of revision B's, and sign-off read th
 41.7 and 43.1 ps at TT. The base top's own check still read 62.8 ps at TT on the inputs of two leaf buffers of
 the dealer's data clock, which hang on one tree net whose eight leaf buffers span 88.7 um with their driver
 (``runs/release-1.7.rst``). After the leaf split, which adds its new leaf buffers to the nets above, the tree
-stage therefore splits each net of four or more buffer loads, driven by a buffer of the tree builder or of the
-stage's own splits, whose loads span more than 70 um, in the same way: the loads beyond the median move to a
-new buffer of the driver's cell on the driver's input net, and each buffer stands at the centroid of its half.
-The split runs again on the new halves and on the nets above, up to four passes, and the stage fails if the
-last pass still splits a net. A net of fewer loads stays whole, since a half of one load would only move its
-wire to the net above, and so do the nets of the trunk and the bin paths, since a buffer beside a bin's root
-would bypass the pad that balances the bin.
+stage therefore splits each net of four or more buffer loads whose loads span more than 80 um, where the tree
+builder or the stage's own splits placed both its driver and the driver of the net above, in the same way:
+the loads beyond the median move to a new buffer of the driver's cell on the driver's input net, and each
+buffer stands at the centroid of its half. The split runs again on the new halves and on the nets above, up
+to four passes, and the stage fails if the last pass still splits a net. A net of fewer loads stays whole,
+since a half of one load would only move its wire to the net above. A tree's first net stays whole, since
+its new buffer and moved driver would lengthen the clock gate's or the bin root's output net: with a bar of
+70 um and no such rule, the base top's merge clock had its first net split, and the first route read 266.6 ps
+of input slew at SS on both of its buffers (``runs/release-1.8-try.rst``). The nets of the trunk and the bin
+paths stay whole too, since a buffer beside a bin's root would bypass the pad that balances the bin.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -182,4 +182,5 @@ release-1.7-vdec_top-base   final          +8.3      0         +4.3  --       0 
 release-1.7-vdec_top-b      final          +11.6     0         +5.0  --       0   99,429     recorded, PASS
 bench-body-credit-before    bench, RTL     --        --        --    --       --  --         longfields fails
 bench-body-credit           function, RTL  --        --        --    --       --  --         pass, 29 of 30
+release-1.8-try-top-base    global route   -18.2     -865.8    +9.8  --       --  --         tree 266.6, stopped
 =========================== ============== ========= ========= ===== ======== === ========== ==================
