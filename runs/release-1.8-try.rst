@@ -13,7 +13,15 @@ Steps
 The shared synthesis took 2 minutes. The slices were built from the empty folder in 99 minutes (revision B)
 and 122 minutes (base), each beside the other at 8 threads. Revision B's slice passed its own checks (clock
 tree, cell mix, views, scan shift, placed floorplan); the slices' sign-offs waited behind the two top builds'
-memory bookings and had not ended when this record was written.
+memory bookings, started after the base top was stopped, and took 39 minutes each. Both passed, with the
+figures of release 1.7's slices::
+
+    SIGNOFF PASS vdec_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_slice-b: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS and hold at FF read +13.3 / +7.2 ps (base) and +54.8 / +8.1 ps (revision B). ``lock`` is not
+applicable in the clone, which has no locked limits beside it. Revision B's top was in detailed routing
+when this record was written.
 
 Tree stage
 ----------
@@ -42,4 +50,9 @@ B's top.
 
 Commit ee56df5 leaves a tree's first net whole (the split needs the driver of the net above to be a tree
 builder's or a split buffer) and raises the bar to 80 um, between the dealer's net (88.6 and 86.6 um) and
-the next widest (75.7 um). That flow has not been through a whole build.
+the next widest (75.7 um). With that flow, the base top was built again from its tree stage in a copy of
+this run's build folder (``make LEVEL=vdec_top REV=base groute``, run ``release-1.8-fix-base``): the stage
+split the three wide leaves as before and only the dealer's net among the tree nets (88.6 um), its first
+route read no tree buffer over 62 ps at SS, so nothing was split before the global route, and the global
+route stage ended at setup -24.8 ps (TNS -62.8 ps) at SS and hold +9.8 ps at FF, against -18.2 / +9.8 ps for
+the stopped base top above. That flow has not been through detailed routing or a whole build.

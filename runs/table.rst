@@ -183,4 +183,5 @@ release-1.7-vdec_top-b      final          +11.6     0         +5.0  --       0 
 bench-body-credit-before    bench, RTL     --        --        --    --       --  --         longfields fails
 bench-body-credit           function, RTL  --        --        --    --       --  --         pass, 29 of 30
 release-1.8-try-top-base    global route   -18.2     -865.8    +9.8  --       --  --         tree 266.6, stopped
+release-1.8-fix-base        global route   -24.8     -62.8     +9.8  --       --  --         no split at route
 =========================== ============== ========= ========= ===== ======== === ========== ==================
