@@ -56,3 +56,5 @@ split the three wide leaves as before and only the dealer's net among the tree n
 route read no tree buffer over 62 ps at SS, so nothing was split before the global route, and the global
 route stage ended at setup -24.8 ps (TNS -62.8 ps) at SS and hold +9.8 ps at FF, against -18.2 / +9.8 ps for
 the stopped base top above. That flow has not been through detailed routing or a whole build.
+``runs/vdec_top-base-fix-groute.png`` is that database after the global route stage, drawn by ``make
+LEVEL=vdec_top REV=base STAGE=groute image``: the eight slices over the strip of the top's own cells.
