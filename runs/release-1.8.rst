@@ -1,0 +1,47 @@
+Release 1.8: every level built from an empty folder
+====================================================
+
+Release 1.8 is release 1.6's RTL (commit ce8bdb7, unchanged since) with the flow of commit ee56df5, whose
+top tree stage splits wide nets of tree buffers: a net of a tree builder's or a split buffer, under another
+such net, that drives 4 or more tree buffers spread over more than 80 um (the box of its loads and its driver,
+half the perimeter) hands half of its loads, along the box's longer side, to a new buffer of the same cell.
+In release 1.7 one such net, ``clknet_1_0_0_u_dealer.data_clk`` (eight leaf buffers over 88.7 um), broke the
+own limit of 60 ps on every tree pin at TT on the base top.
+
+``make SIGNOFF_RECORD="vdec_slice vdec_top" signoff`` ran in a fresh clone at commit 76b19e7 (the flow of
+commit ee56df5 and later run records only), with ``build/`` a link to an empty folder under ``/var/cache``,
+started at 03:04 UTC, with the thread counts that the flow pins (slices at 8 threads side by side, tops at 8
+(base) and 6 (revision B) threads, sign-off at ``-j 4``). Every stage of every level ran: nothing was kept
+from an earlier run. Every sign-off ran with ``--record``.
+
+Invocation
+----------
+
+The shared synthesis took 2 minutes. Revision B's slice was built in 91 minutes and the base slice in 116,
+side by side. Revision B's top started when its slice ended, and the base top when the base slice ended.
+At 08:20 UTC, when this record was first written, both tops were in detailed routing, which had started at
+05:27 (revision B) and 05:47 UTC (base). After the router's first pass (56 and 49 minutes) each top had
+about 26,000 markers, after the first optimization pass 5,357 (revision B) and 5,966 (base), and after the
+second 4,473 and 4,863; the third was running. The
+slices' checks and sign-offs wait for memory (``flow/make_signoff.sh`` books 22 GB for each top build, within
+44 GB). Revision B's slice passed its own checks (placed floorplan, clock tree, cell mix, scan shift, views).
+
+Top builds
+----------
+
+============================================ ===================================== =====================
+Stage                                        Base top                              Revision B's top
+============================================ ===================================== =====================
+Crowded tree nets split                      2                                     3
+Wide leaf nets split (um)                    65.7, 85.8, 85.3                      85.5, 76.3
+Wide tree nets split (um)                    88.6 (dealer)                         86.6 (dealer)
+First route, tree buffers over 62 ps at SS   none                                  4, at 62.6 to 66.8 ps
+                                                                                   (bin 1), split
+Global route start, setup / hold             -39.2 / -16.0 ps                      -24.2 / -4.6 ps
+Global route end, setup / hold               -24.8 / +9.8 ps                       -18.5 / +9.9 ps
+============================================ ===================================== =====================
+
+Each tree stage split one wide tree net, the dealer's data clock net that broke the clock tree check in
+release 1.7, and no other. The wide leaf splits are release 1.7's. The base top's tree stage and global route equal those of run
+``release-1.8-fix-base`` (the same flow from the tree stage in a copy of run ``release-1.8-try``'s build
+folder), so the build is deterministic from its tree stage on.
