@@ -19,12 +19,18 @@ Invocation
 
 The shared synthesis took 2 minutes. Revision B's slice was built in 91 minutes and the base slice in 116,
 side by side. Revision B's top started when its slice ended, and the base top when the base slice ended.
-At 08:20 UTC, when this record was first written, both tops were in detailed routing, which had started at
-05:27 (revision B) and 05:47 UTC (base). After the router's first pass (56 and 49 minutes) each top had
-about 26,000 markers, after the first optimization pass 5,357 (revision B) and 5,966 (base), and after the
-second 4,473 and 4,863; the third was running. The
-slices' checks and sign-offs wait for memory (``flow/make_signoff.sh`` books 22 GB for each top build, within
-44 GB). Revision B's slice passed its own checks (placed floorplan, clock tree, cell mix, scan shift, views).
+Both tops' detailed routing started at 05:27 (revision B) and 05:47 UTC (base). After the router's first pass
+(56 and 49 minutes) each top had about 26,000 markers, after the first optimization pass 5,357 (revision B)
+and 5,966 (base), and after the second 4,473 and 4,863. Revision B's top routed with 0 markers in 3 h 42 min
+(11 optimization passes) and its build ended at 09:31 UTC after 293 minutes. At 09:35 UTC, when this record
+was last written, the base top was still in detailed routing, in its 9th optimization pass with 23 markers;
+its 7th pass had run for 46 minutes on one thread. The slices' sign-offs and checks had waited for memory
+(``flow/make_signoff.sh`` books 22 GB for each top build, within 44 GB) until revision B's top build ended.
+Revision B's slice passed its own checks (placed floorplan, clock tree, cell mix, scan shift, views).
+
+At that rate the invocation takes about 8 hours: the slices 2 hours, the tops' detailed routing side by side
+close to 4 hours, the rest of the tops' builds about an hour, and the checks and sign-offs after them, which
+wait for the slices' sign-offs, about 1.5 hours more. No sign-off of this run had ended when this record was written.
 
 Top builds
 ----------
@@ -39,6 +45,12 @@ First route, tree buffers over 62 ps at SS   none                               
                                                                                    (bin 1), split
 Global route start, setup / hold             -39.2 / -16.0 ps                      -24.2 / -4.6 ps
 Global route end, setup / hold               -24.8 / +9.8 ps                       -18.5 / +9.9 ps
+Detailed route                               running at 09:35 UTC                  222 min, 0 markers
+ECO start, setup / hold                      --                                    -14.9 / +2.0 ps
+Cells swapped to the fastest flavour         --                                    224
+Flow result after the ECO stages             --                                    +17.5 / +5.6 ps
+Last hold stage                              --                                    no miss, copied
+Build time                                   --                                    293 min
 ============================================ ===================================== =====================
 
 Each tree stage split one wide tree net, the dealer's data clock net that broke the clock tree check in
