@@ -57,3 +57,14 @@ Each tree stage split one wide tree net, the dealer's data clock net that broke 
 release 1.7, and no other. The wide leaf splits are release 1.7's. The base top's tree stage and global route equal those of run
 ``release-1.8-fix-base`` (the same flow from the tree stage in a copy of run ``release-1.8-try``'s build
 folder), so the build is deterministic from its tree stage on.
+
+Revision B's top clock tree
+---------------------------
+
+Beside the invocation, ``make LEVEL=vdec_top REV=b check-clock-tree`` ran once in the run's clone on revision
+B's final database at 09:40 UTC, ahead of the invocation's own run of that check, which waits for the slice's
+sign-off. It passed at every corner: the worst of its 5,988 tree pins reads 61.8 / 57.2 / 55.4 ps of slew at
+SS / TT / FF, on ``bus_data[66]``'s clock pin, against the own limit of 60 ps at TT; skew 54.1 / 33.5 / 30.9
+ps, latency up to 729.6 ps at SS, slice pins from the mean -15.2 to +4.6 ps at SS. The base top's database
+did not exist yet.
+
