@@ -22,15 +22,26 @@ side by side. Revision B's top started when its slice ended, and the base top wh
 Both tops' detailed routing started at 05:27 (revision B) and 05:47 UTC (base). After the router's first pass
 (56 and 49 minutes) each top had about 26,000 markers, after the first optimization pass 5,357 (revision B)
 and 5,966 (base), and after the second 4,473 and 4,863. Revision B's top routed with 0 markers in 3 h 42 min
-(11 optimization passes) and its build ended at 09:31 UTC after 293 minutes. At 09:35 UTC, when this record
-was last written, the base top was still in detailed routing, in its 9th optimization pass with 23 markers;
-its 7th pass had run for 46 minutes on one thread. The slices' sign-offs and checks had waited for memory
-(``flow/make_signoff.sh`` books 22 GB for each top build, within 44 GB) until revision B's top build ended.
-Revision B's slice passed its own checks (placed floorplan, clock tree, cell mix, scan shift, views).
+(11 optimization passes) and its build ended at 09:31 UTC after 293 minutes. The slices' checks and sign-offs
+had waited for memory (``flow/make_signoff.sh`` books 22 GB for each top build, within 44 GB) until then.
 
-At that rate the invocation takes about 8 hours: the slices 2 hours, the tops' detailed routing side by side
-close to 4 hours, the rest of the tops' builds about an hour, and the checks and sign-offs after them, which
-wait for the slices' sign-offs, about 1.5 hours more. No sign-off of this run had ended when this record was written.
+Both slices passed their own checks (placed floorplan, clock tree, cell mix, scan shift, views) and their
+sign-offs, which took 39 and 40 minutes and give release 1.7's figures, so the slices' builds are
+deterministic from an empty folder::
+
+    SIGNOFF PASS vdec_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_slice-b: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS and hold at FF read +13.3 / +7.2 ps (base) and +54.8 / +8.1 ps (revision B), power 44.06 and
+44.12 mW. ``lock`` is not applicable in the clone, which has no locked limits beside it. Revision B's top
+checks and sign-off started at 10:12 UTC.
+
+The base top does not converge in detailed routing. From its 7th optimization pass on, each pass has run on
+one thread for most of its time (46 minutes for the 7th, then 7 to 10 minutes each) and the markers stand at
+23 and then 21 over five passes; at 10:20 UTC the 12th pass was running. The router writes where its markers
+are only when it ends, so their places are not known. At that rate the invocation takes over 8 hours: the
+slices 2 hours, the tops' detailed routing side by side 4 hours or more, the rest of a top's build about an
+hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours more.
 
 Top builds
 ----------
@@ -45,7 +56,7 @@ First route, tree buffers over 62 ps at SS   none                               
                                                                                    (bin 1), split
 Global route start, setup / hold             -39.2 / -16.0 ps                      -24.2 / -4.6 ps
 Global route end, setup / hold               -24.8 / +9.8 ps                       -18.5 / +9.9 ps
-Detailed route                               running at 09:35 UTC                  222 min, 0 markers
+Detailed route                               21 markers at 10:20 UTC               222 min, 0 markers
 ECO start, setup / hold                      --                                    -14.9 / +2.0 ps
 Cells swapped to the fastest flavour         --                                    224
 Flow result after the ECO stages             --                                    +17.5 / +5.6 ps
