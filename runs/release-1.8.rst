@@ -38,7 +38,7 @@ checks and sign-off started at 10:12 UTC.
 
 The base top does not converge in detailed routing. From its 7th optimization pass on, each pass has run on
 one thread for most of its time (46 minutes for the 7th, then 7 to 10 minutes each) and the markers stand at
-23 and then 21 over five passes; at 10:20 UTC the 12th pass was running. The router writes where its markers
+34, 23, 23, 21 and 21 after the 7th to 11th; at 10:13 UTC the 12th pass was running. The router writes where its markers
 are only when it ends, so their places are not known. At that rate the invocation takes over 8 hours: the
 slices 2 hours, the tops' detailed routing side by side 4 hours or more, the rest of a top's build about an
 hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours more.
@@ -56,7 +56,7 @@ First route, tree buffers over 62 ps at SS   none                               
                                                                                    (bin 1), split
 Global route start, setup / hold             -39.2 / -16.0 ps                      -24.2 / -4.6 ps
 Global route end, setup / hold               -24.8 / +9.8 ps                       -18.5 / +9.9 ps
-Detailed route                               21 markers at 10:20 UTC               222 min, 0 markers
+Detailed route                               21 markers at 10:13 UTC               222 min, 0 markers
 ECO start, setup / hold                      --                                    -14.9 / +2.0 ps
 Cells swapped to the fastest flavour         --                                    224
 Flow result after the ECO stages             --                                    +17.5 / +5.6 ps
