@@ -38,10 +38,11 @@ checks and sign-off started at 10:12 UTC.
 
 The base top does not converge in detailed routing. From its 7th optimization pass on, each pass has run on
 one thread for most of its time (46 minutes for the 7th, then 7 to 10 minutes each) and the markers stand at
-34, 23, 23, 21 and 21 after the 7th to 11th; at 10:13 UTC the 12th pass was running. The router writes where its markers
-are only when it ends, so their places are not known. At that rate the invocation takes over 8 hours: the
-slices 2 hours, the tops' detailed routing side by side 4 hours or more, the rest of a top's build about an
-hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours more.
+34, 23, 23, 21 and 21 after the 7th to 11th; at 10:13 UTC the 12th pass was running. The router writes where
+its markers are only when it ends, so their places are not known. At that rate the invocation takes over 8
+hours: the slices 2 hours, the tops' detailed routing side by side 4 hours or more, the rest of a top's build
+about an hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours
+more.
 
 Top builds
 ----------
