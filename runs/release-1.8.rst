@@ -26,8 +26,7 @@ and 5,966 (base), and after the second 4,473 and 4,863. Revision B's top routed 
 had waited for memory (``flow/make_signoff.sh`` books 22 GB for each top build, within 44 GB) until then.
 
 Both slices passed their own checks (placed floorplan, clock tree, cell mix, scan shift, views) and their
-sign-offs, which took 39 and 40 minutes and give release 1.7's figures, so the slices' builds are
-deterministic from an empty folder::
+sign-offs, which took 39 and 40 minutes and give release 1.7's figures::
 
     SIGNOFF PASS vdec_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_slice-b: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -36,13 +35,16 @@ Setup at SS and hold at FF read +13.3 / +7.2 ps (base) and +54.8 / +8.1 ps (revi
 44.12 mW. ``lock`` is not applicable in the clone, which has no locked limits beside it. Revision B's top
 checks and sign-off started at 10:12 UTC.
 
-The base top does not converge in detailed routing. From its 7th optimization pass on, each pass has run on
-one thread for most of its time (46 minutes for the 7th, then 7 to 10 minutes each) and the markers stand at
-34, 23, 23, 21 and 21 after the 7th to 11th; at 10:13 UTC the 12th pass was running. The router writes where
-its markers are only when it ends, so their places are not known. At that rate the invocation takes over 8
-hours: the slices 2 hours, the tops' detailed routing side by side 4 hours or more, the rest of a top's build
-about an hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours
-more.
+The base top's detailed routing was slow to converge: from its 7th optimization pass on, each pass ran on
+one thread for most of its time (46 minutes for the 7th, then 5 to 10 minutes each), the markers stood at 34,
+23, 23, 21 and 21 after the 7th to 11th, and the 16th pass cleared the last one: 0 markers at 10:25 UTC after
+4 h 32 min. Its ECO then started at setup -18.8 ps (TNS -195.0 ps) at SS and hold -5.4 ps at FF, with no pin
+over its slew limit and no tree buffer over 62 ps at SS. At that rate the invocation takes over 8 hours: the
+slices 2 hours, the tops' detailed routing side by side 4 to 4.5 hours, the rest of a top's build about an
+hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours more. At
+10:31 UTC, when this record was last written, the base top was in its ECO stages and revision B's top in its
+checks and sign-off: its clock tree check (below), cell mix (40,116 cells, SLVT 1.0%, utilization 78.8%) and
+port slack check had passed. No top sign-off had ended.
 
 Top builds
 ----------
@@ -57,8 +59,8 @@ First route, tree buffers over 62 ps at SS   none                               
                                                                                    (bin 1), split
 Global route start, setup / hold             -39.2 / -16.0 ps                      -24.2 / -4.6 ps
 Global route end, setup / hold               -24.8 / +9.8 ps                       -18.5 / +9.9 ps
-Detailed route                               21 markers at 10:13 UTC               222 min, 0 markers
-ECO start, setup / hold                      --                                    -14.9 / +2.0 ps
+Detailed route                               272 min, 0 markers                    222 min, 0 markers
+ECO start, setup / hold                      -18.8 / -5.4 ps                       -14.9 / +2.0 ps
 Cells swapped to the fastest flavour         --                                    224
 Flow result after the ECO stages             --                                    +17.5 / +5.6 ps
 Last hold stage                              --                                    no miss, copied
@@ -66,9 +68,9 @@ Build time                                   --                                 
 ============================================ ===================================== =====================
 
 Each tree stage split one wide tree net, the dealer's data clock net that broke the clock tree check in
-release 1.7, and no other. The wide leaf splits are release 1.7's. The base top's tree stage and global route equal those of run
-``release-1.8-fix-base`` (the same flow from the tree stage in a copy of run ``release-1.8-try``'s build
-folder), so the build is deterministic from its tree stage on.
+release 1.7, and no other. The wide leaf splits are release 1.7's. The base top's tree stage and global route
+equal those of run ``release-1.8-fix-base`` (the same flow from the tree stage in a copy of run
+``release-1.8-try``'s build folder), so the build repeats through global route.
 
 Revision B's top clock tree
 ---------------------------
@@ -77,6 +79,6 @@ Beside the invocation, ``make LEVEL=vdec_top REV=b check-clock-tree`` ran once i
 B's final database at 09:40 UTC, ahead of the invocation's own run of that check, which waits for the slice's
 sign-off. It passed at every corner: the worst of its 5,988 tree pins reads 61.8 / 57.2 / 55.4 ps of slew at
 SS / TT / FF, on ``bus_data[66]``'s clock pin, against the own limit of 60 ps at TT; skew 54.1 / 33.5 / 30.9
-ps, latency up to 729.6 ps at SS, slice pins from the mean -15.2 to +4.6 ps at SS. The base top's database
-did not exist yet.
+ps, latency up to 729.6 ps at SS, slice pins from the mean -15.2 to +4.6 ps at SS. The invocation's own run of
+the check passed at 10:17 UTC with the same figures.
 

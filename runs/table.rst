@@ -184,5 +184,8 @@ bench-body-credit-before    bench, RTL     --        --        --    --       --
 bench-body-credit           function, RTL  --        --        --    --       --  --         pass, 29 of 30
 release-1.8-try-top-base    global route   -18.2     -865.8    +9.8  --       --  --         tree 266.6, stopped
 release-1.8-fix-base        global route   -24.8     -62.8     +9.8  --       --  --         no split at route
+release-1.8-vdec_slice-base final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
+release-1.8-vdec_slice-b    final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
 release-1.8-top-b           final, flow    +17.5     0         +5.6  --       0   --         224 cells to SL
+release-1.8-top-base        ECO start      -18.8     -195.0    -5.4  --       0   --         route 272 min
 =========================== ============== ========= ========= ===== ======== === ========== ==================
