@@ -82,3 +82,7 @@ SS / TT / FF, on ``bus_data[66]``'s clock pin, against the own limit of 60 ps at
 ps, latency up to 729.6 ps at SS, slice pins from the mean -15.2 to +4.6 ps at SS. The invocation's own run of
 the check passed at 10:17 UTC with the same figures.
 
+
+``runs/vdec_top-b-release-1.8-final.png`` is revision B's routed top of this run (its final GDS, metals M1 to
+M7), drawn by ``make LEVEL=vdec_top REV=b TOP_METAL=7 routing-image``: the eight slices in two rows over the
+strip of the top's own logic.
