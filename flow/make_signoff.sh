@@ -26,8 +26,8 @@ mkdir -p "$running_dir"
 # The budgets are the peaks measured on release 1.3's databases, rounded up (runs/release-1.3-memory.rst):
 # a top's sign-off 13.9 to 18.4 GB, flat timing 13.1, a top's detailed route 18.3 and 21.9, a slice's sign-off
 # 9.9 and its route 12.8. Two top sign-offs and their two scan shifts fit together,
-# and flat timing waits for one of them. A top's stages up to global route peak at 1.4 GB, so they book apart
-# from its routing, and the slices' sign-offs run beside them.
+# and flat timing waits for one of them. A top's stages up to global route peaked at 3.7 and 3.9 GB (run
+# release-1.8-2), so they book apart from its routing, and the slices' sign-offs run beside them.
 budget() {
     case $1 in
         top-*-signoff) echo 19 ;;

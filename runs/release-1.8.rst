@@ -8,14 +8,53 @@ half the perimeter) hands half of its loads, along the box's longer side, to a n
 In release 1.7 one such net, ``clknet_1_0_0_u_dealer.data_clk`` (eight leaf buffers over 88.7 um), broke the
 own limit of 60 ps on every tree pin at TT on the base top.
 
+Two invocations of ``make SIGNOFF_RECORD="vdec_slice vdec_top" signoff`` ran from an empty build folder. The
+first (run ``release-1.8``, 2026-12-25) did not end within its session, and its build folder did not survive
+the session: the machine was replaced. The second (run ``release-1.8-2``, 2026-12-31) started again from an
+empty folder, with the same flow stages and a new booking of memory in ``flow/make_signoff.sh``. Its section
+comes first, then the first invocation's.
+
+Second invocation (run release-1.8-2)
+-------------------------------------
+
+``make SIGNOFF_RECORD="vdec_slice vdec_top" signoff`` ran in a fresh clone at commit 501d95d, with ``build/``
+a link to an empty folder under ``/var/cache``, started at 15:24 UTC on 2026-12-31. Commit 501d95d differs
+from 76b19e7 only in run records, the README and ``flow/make_signoff.sh``, which now books a top's stages up
+to global route (4 GB) apart from its detailed routing and later stages (22 GB), so that the slices'
+sign-offs run beside the tops' early stages. No input of a build stage changed. The thread counts are those
+that the flow pins, as in the first invocation. Every sign-off ran with ``--record``.
+
+This machine ran the same stages more slowly than the first invocation's: the slices were built in 123
+minutes (revision B) and 156 (base), against 91 and 116. Each stage that has ended gave the first
+invocation's figures:
+
+* The shared synthesis took 3 minutes, and the four-state reset check (``xcheck``) passed.
+* Both slices passed their own checks (placed floorplan, clock tree, cell mix, scan shift, views) and their
+  sign-offs, which ran beside the tops' early stages and took 43 minutes (revision B) and 37 (base)::
+
+      SIGNOFF PASS vdec_slice-b: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS vdec_slice-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  Setup at SS and hold at FF read +54.8 / +8.1 ps (revision B) and +13.3 / +7.2 ps (base), power 44.118 and
+  44.058 mW. The recorded rows equal those of ``runs/signoff.csv`` (the clone's copy is unchanged).
+  ``lock`` is not applicable in the clone, which has no locked limits beside it.
+* The tops' stages up to global route took 60 minutes (revision B) and 53 (base), and peaked at 3,673 and
+  3,850 MB. Their tree stages split the same nets as the first invocation's, and their global routes read the
+  same slack: revision B from -24.2 / -4.6 ps to -18.5 / +9.9 ps, the base top from -39.2 / -16.0 ps to -24.8
+  / +9.8 ps (setup at SS / hold at FF).
+* Revision B's top started detailed routing at 18:30 UTC, the base top at 19:01 UTC.
+
+At 19:07 UTC, when this section was first written, revision B's top was halfway through the router's first
+pass (11,811 markers) and the base top had begun its first pass.
+
+First invocation (run release-1.8)
+----------------------------------
+
 ``make SIGNOFF_RECORD="vdec_slice vdec_top" signoff`` ran in a fresh clone at commit 76b19e7 (the flow of
 commit ee56df5 and later run records only), with ``build/`` a link to an empty folder under ``/var/cache``,
-started at 03:04 UTC, with the thread counts that the flow pins (slices at 8 threads side by side, tops at 8
-(base) and 6 (revision B) threads, sign-off at ``-j 4``). Every stage of every level ran: nothing was kept
+started at 03:04 UTC on 2026-12-25, with the thread counts that the flow pins (slices at 8 threads side by
+side, tops at 8 (base) and 6 (revision B) threads, sign-off at ``-j 4``). Every stage of every level ran: nothing was kept
 from an earlier run. Every sign-off ran with ``--record``.
-
-Invocation
-----------
 
 The shared synthesis took 2 minutes. Revision B's slice was built in 91 minutes and the base slice in 116,
 side by side. Revision B's top started when its slice ended, and the base top when the base slice ended.
@@ -44,10 +83,11 @@ slices 2 hours, the tops' detailed routing side by side 4 to 4.5 hours, the rest
 hour, and the checks and sign-offs after it, which wait for the slices' sign-offs, about 1.5 hours more. At
 10:31 UTC, when this record was last written, the base top was in its ECO stages and revision B's top in its
 checks and sign-off: its clock tree check (below), cell mix (40,116 cells, SLVT 1.0%, utilization 78.8%) and
-port slack check had passed. No top sign-off had ended.
+port slack check had passed. No top sign-off had ended. The session ended at about 11:04 UTC with the
+invocation still running, which ended it, and the build folder was lost with the machine.
 
 Top builds
-----------
+~~~~~~~~~~
 
 ============================================ ===================================== =====================
 Stage                                        Base top                              Revision B's top
@@ -73,7 +113,7 @@ equal those of run ``release-1.8-fix-base`` (the same flow from the tree stage i
 ``release-1.8-try``'s build folder), so the build repeats through global route.
 
 Revision B's top clock tree
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Beside the invocation, ``make LEVEL=vdec_top REV=b check-clock-tree`` ran once in the run's clone on revision
 B's final database at 09:40 UTC, ahead of the invocation's own run of that check, which waits for the slice's
