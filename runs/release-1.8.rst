@@ -44,8 +44,12 @@ invocation's figures:
   / +9.8 ps (setup at SS / hold at FF).
 * Revision B's top started detailed routing at 18:30 UTC, the base top at 19:01 UTC.
 
-At 19:07 UTC, when this section was first written, revision B's top was halfway through the router's first
-pass (11,811 markers) and the base top had begun its first pass.
+The router's first pass took 56 min 39 s on revision B's top and 46 min 37 s on the base top, and left
+26,324 and 26,419 markers, as in the first invocation (56 and 49 minutes, about 26,000). At 20:35 UTC, when
+this section was last written, both were 80% through their first optimization pass (9,183 and 9,896 markers
+so far). At the first invocation's pace revision B's top ends its detailed routing about 22:10 UTC and the
+base top about 23:35 UTC, after the end of this working session, which ends every run in it. A detailed
+route that is stopped starts again when the invocation is resumed in the same build folder.
 
 First invocation (run release-1.8)
 ----------------------------------
