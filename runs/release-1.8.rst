@@ -45,11 +45,15 @@ invocation's figures:
 * Revision B's top started detailed routing at 18:30 UTC, the base top at 19:01 UTC.
 
 The router's first pass took 56 min 39 s on revision B's top and 46 min 37 s on the base top, and left
-26,324 and 26,419 markers, as in the first invocation (56 and 49 minutes, about 26,000). At 20:35 UTC, when
-this section was last written, both were 80% through their first optimization pass (9,183 and 9,896 markers
-so far). At the first invocation's pace revision B's top ends its detailed routing about 22:10 UTC and the
-base top about 23:35 UTC, after the end of this working session, which ends every run in it. A detailed
-route that is stopped starts again when the invocation is resumed in the same build folder.
+26,324 and 26,419 markers, as in the first invocation (56 and 49 minutes, about 26,000); the later passes
+left the first invocation's counts too. Revision B's top routed with 0 markers at 22:28 UTC (238 minutes),
+its ECO started at setup -14.9 ps at SS and hold +2.0 ps at FF with no slew pin and no tree buffer over
+62 ps, and its build ended at 22:40 UTC with the flow result +17.5 / +5.6 ps (250 minutes after its stages up
+to global route), as in the first invocation. Its checks and sign-off then started. At 22:42 UTC, when this
+section was last written, the base top was in its 7th optimization pass (96 markers after the 6th, as in the
+first invocation). At the first invocation's pace it ends its detailed routing about 23:35 UTC, after the
+end of this working session, which ends every run in it. A detailed route that is stopped starts again when
+the invocation is resumed in the same build folder.
 
 First invocation (run release-1.8)
 ----------------------------------

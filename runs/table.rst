@@ -190,6 +190,6 @@ release-1.8-top-b           final, flow    +17.5     0         +5.6  --       0 
 release-1.8-top-base        ECO start      -18.8     -195.0    -5.4  --       0   --         route 272 min
 release-1.8-2-slice-base    final          +13.3     0         +7.2  --       0   6,029      recorded, PASS
 release-1.8-2-slice-b       final          +54.8     0         +8.1  --       0   6,038      recorded, PASS
-release-1.8-2-top-b         global route   -18.5     -800.3    +9.9  --       --  --         routing from 18:30
+release-1.8-2-top-b         final, flow    +17.5     0         +5.6  --       0   --         route 238 min
 release-1.8-2-top-base      global route   -24.8     -62.8     +9.8  --       --  --         routing from 19:01
 =========================== ============== ========= ========= ===== ======== === ========== ==================
